@@ -223,7 +223,7 @@ These inputs have no ready. Each ``valid`` is a one-cycle event and is always ta
      - 1
      - Qualifies ``adpL_phy_done``: 1 the request succeeded, 0 it failed.
 
-``adpL_phy_req`` falls in the cycle after ``adpL_phy_done`` is sampled high. A done pulse while no request is pending is ignored.
+``adpL_phy_done`` is registered at the pin, so ``adpL_phy_req`` falls at the second rising edge of ``clk`` after the one that samples ``adpL_phy_done`` high. The PHY must take the request as answered from its done pulse onward. A done pulse while no request is pending, or in the first cycle of a request, is ignored.
 
 Registers, interrupt and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,7 +254,7 @@ Registers, interrupt and test
    * - ``apb_pready``, ``apb_pslverr``
      - out
      - 1
-     - Transfer done, and its error flag.
+     - Transfer done, and its error flag. ``apb_prdata`` is undefined when ``apb_pslverr`` is high.
    * - ``irq``
      - out
      - 1
@@ -344,14 +344,14 @@ Sequence numbers and acknowledges
 
 Both ends number flits from 0, modulo 256. A transmitted flit takes the next number when its beat 0 is selected for the first time. Three pointers are kept for each link: the oldest unacknowledged flit, the next flit to send, and the current flit in progress.
 
-An acknowledge with number s is valid when s names a flit whose four beats have all been sent and that is not yet acknowledged. It frees every flit up to and including s. An acknowledge with any other number is ignored and counted in ``PROTOCOL_COUNT``.
+An acknowledge with number s is valid when s names a flit whose four beats have all been sent and that is not yet acknowledged. It frees every flit up to and including s. An acknowledge with any other number is ignored and counted in ``PROTOCOL_COUNT``. While the link is down no flit is unacknowledged, so every acknowledge is counted there.
 
 New flits stall while 64 flits are unacknowledged. The retry buffer holds 64 flits, indexed by sequence number modulo 64.
 
 Replay
 ~~~~~~
 
-A retry with number s is valid when s lies between the oldest unacknowledged flit and the flit in progress, both included. It acknowledges every flit before s, and the unit then replays from flit s onward, in order. A retry with s equal to the next number to be assigned acts as an acknowledge of everything sent, and nothing is replayed. A retry with any other number is ignored and counted in ``PROTOCOL_COUNT``. A retry while the link is not up is ignored and not counted. When an acknowledge and a retry arrive in one cycle, the acknowledge is applied first.
+A retry with number s is valid when s lies between the oldest unacknowledged flit and the flit in progress, both included. It acknowledges every flit before s, and the unit then replays from flit s onward, in order. A retry with s equal to the next number to be assigned acts as an acknowledge of everything sent, nothing is replayed, and it still counts in ``RETRY_COUNT``. A retry with any other number is ignored and counted in ``PROTOCOL_COUNT``. A retry while the link is not up is ignored and not counted. When an acknowledge and a retry arrive in one cycle, the acknowledge is applied first.
 
 A retry cuts the flit in progress. Transfers of that flit that are still held inside the unit are withdrawn: ``adpL_tx_valid`` may fall without a transfer in the cycle after the retry is sampled. The first replayed transfer carries ``adpL_tx_first``. When the replay reaches the cut flit, the flit is sent whole from its beat 0. Every transfer read from the retry buffer carries ``adpL_tx_replay``. The adapter discards a partial flit when a transfer with ``adpL_tx_first`` arrives before the flit's last transfer, and gives that partial flit no sequence number.
 
@@ -418,7 +418,7 @@ One loss handler keeps the state of each link.
 Retrain
 ~~~~~~~
 
-An error report while the link is ``UP`` starts a retrain. The transmit side stops at once and cuts the flit in progress, as for a retry. The unit decides from the failed-lane map as given under `Lane map and width`_, and raises ``adpL_phy_req`` with kind 2 (repair) or 3 (degrade) and the half. If both halves hold a failed lane it does not ask the PHY, and the link goes down.
+An error report while the link is ``UP`` starts a retrain. The transmit side stops at once and cuts the flit in progress, as for a retry. The unit decides from the failed-lane map as given under `Lane map and width`_, and raises ``adpL_phy_req`` with kind 2 (repair) or 3 (degrade) and the half. The decision takes up to three cycles, during which ``STATE`` reads ``REPAIR``. If both halves hold a failed lane it does not ask the PHY, and the link goes down.
 
 When the PHY answers with ``adpL_phy_ok`` high, the new map is loaded, the link returns to ``UP``, and transmission restarts with a replay from the oldest unacknowledged flit at the new width. If the PHY answers with ``adpL_phy_ok`` low, or does not answer within ``RETRAIN_TIMEOUT`` cycles, the link goes down. An error report in any state but ``UP`` is counted and otherwise ignored.
 
@@ -434,7 +434,7 @@ Poisoned completions and forwarded flits share ``meshL_rx_``. The order between 
 Link bring-up
 ~~~~~~~~~~~~~
 
-A link comes up only through initialization. After a core reset, each link stays ``DOWN`` for ``DRAIN`` cycles, so that the far die can finish answering requests that the reset forgot. The unit then initializes every link whose ``CTRL.enable`` is set. A down link is revived when software writes 1 to ``CTRL.revive``, which is taken only while the link is ``DOWN`` and its table walk has finished.
+A link comes up only through initialization. After a core reset, each link stays ``DOWN`` for ``DRAIN`` cycles, so that the far die can finish answering requests that the reset forgot. The unit then initializes every link whose ``CTRL.enable`` is set. A down link is revived when software writes 1 to ``CTRL.revive``, which is taken only while the link is ``DOWN``, its table walk has finished and the drain interval after a core reset is over.
 
 To initialize, the unit raises ``adpL_phy_req`` with kind 1 and enters ``INIT``. On success, both ends restart their sequence numbers at 0, the retry buffer is empty, the receive side expects 0, the failed-lane map is cleared, the link is at full width, and the link enters ``UP``. On failure or time-out the link returns to ``DOWN``, and software can revive it again.
 
@@ -520,7 +520,7 @@ Registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0 
      - ``RETRAIN_COUNT``
      - counter
      - 0
-     - Retrains started.
+     - Error reports taken while ``UP``, including those that take the link down at once.
    * - 0x124 + 0x100 L
      - ``POISON_COUNT``
      - counter
