@@ -22,6 +22,7 @@ The adapter keeps CRC and sequence numbers. Its obligations are these:
 * It applies the lane map of the Interface specification, section Lane map and width, on both sides of the link, and undoes it on receive so that ``adpL_rx_data`` arrives in logical lane order. Link initialization negotiates width and lane numbering (*Chiplet die-to-die interface: how to check compatibility by layer*, in Korean, section on the layers that each standard defines), but that document gives no lane map, so this unit defines one.
 * It answers every request on ``adpL_phy_req`` with exactly one ``adpL_phy_done`` pulse, qualified by ``adpL_phy_ok``. A request that gets no answer within ``RETRAIN_TIMEOUT`` cycles takes the link down.
 * It delivers on ``adpL_rx_`` only whole flits whose CRC passed, with the same ``adpL_rx_seq`` on all four beats. It may stop in the middle of a flit when the link is lost.
+* Once a retrain has finished, it sends a retry naming its next expected flit, because acknowledges in flight during the retrain may be lost. A link is initialized only when both ends initialize together.
 
 Acknowledges and retries are one-cycle events without ``ready``. An acknowledge names the last flit that the far die has received, and a retry names the first flit to replay. The numbers that the unit accepts, and what it does with the rest, are given in the Interface specification, sections Sequence numbers and acknowledges and Replay. An acknowledge or retry with a number outside those windows is ignored and counted in ``PROTOCOL_COUNT``, so a wrong number does no harm but can stall the link until a correct one arrives.
 

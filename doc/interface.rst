@@ -318,7 +318,7 @@ Flit handling on transmit
    :header-rows: 1
 
    * - Flit from the mesh stop
-     - Link up (or retraining)
+     - Link up, retraining or initializing
      - Link down
    * - Request
      - Takes a free outstanding entry, carries its link tag to the far die
@@ -326,6 +326,8 @@ Flit handling on transmit
    * - Completion, other, reserved
      - Sent unchanged
      - Accepted and dropped
+
+While a link is retraining or initializing, flits from the mesh stop wait in the transmit path and ``meshL_tx_ready`` falls once it is full.
 
 The mesh stop sends a request only while it holds a request credit. A request sent without a credit is a protocol error of the mesh stop, and the unit's behaviour is then undefined.
 
@@ -420,7 +422,7 @@ Retrain
 
 An error report while the link is ``UP`` starts a retrain. The transmit side stops at once and cuts the flit in progress, as for a retry. The unit decides from the failed-lane map as given under `Lane map and width`_, and raises ``adpL_phy_req`` with kind 2 (repair) or 3 (degrade) and the half. The decision takes up to three cycles, during which ``STATE`` reads ``REPAIR``. If both halves hold a failed lane it does not ask the PHY, and the link goes down.
 
-When the PHY answers with ``adpL_phy_ok`` high, the new map is loaded, the link returns to ``UP``, and transmission restarts with a replay from the oldest unacknowledged flit at the new width. If the PHY answers with ``adpL_phy_ok`` low, or does not answer within ``RETRAIN_TIMEOUT`` cycles, the link goes down. An error report in any state but ``UP`` is counted and otherwise ignored.
+When the PHY answers with ``adpL_phy_ok`` high, the new map is loaded, the link returns to ``UP``, and transmission restarts with a replay from the oldest unacknowledged flit at the new width. Acknowledges that were in flight when the link stopped may be lost, so the adapter of each end must send a retry naming its next expected flit once the retrain has finished. Without it, a sender whose window is full waits for acknowledges of flits that the far end has already received and drops as duplicates. If the PHY answers with ``adpL_phy_ok`` low, or does not answer within ``RETRAIN_TIMEOUT`` cycles, the link goes down. An error report in any state but ``UP`` is counted and otherwise ignored.
 
 Link loss
 ~~~~~~~~~
