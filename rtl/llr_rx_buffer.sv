@@ -1,0 +1,191 @@
+// Receive elastic buffer
+
+module llr_rx_buffer (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         link_up,
+  input  logic         link_stop,
+  input  logic         link_init,
+
+  input  logic         adp_rx_valid,
+  output logic         adp_rx_ready,
+  input  logic [511:0] adp_rx_data,
+  input  logic [7:0]   adp_rx_seq,
+
+  output logic         buffer_valid,
+  input  logic         buffer_ready,
+  output logic [511:0] buffer_data,
+  output logic [1:0]   buffer_beat,
+
+  output logic [7:0]   rx_expected_seq,
+  output logic         ev_drop
+);
+
+  localparam int GROUPS = 8;
+
+  logic         input_valid;
+  logic         input_ready;
+  logic [511:0] input_data;
+  logic [7:0]   input_seq;
+  logic         input_beat;
+
+  logic [7:0]   expected;
+  logic [5:0]   write_flit;
+  logic [1:0]   write_beat;
+  logic         stop_delayed;
+  logic         match;
+  logic         write_enable;
+  logic         flit_done;
+  logic [7:0]   used_beats;
+
+  logic [7:0]   issue_pointer;
+  logic [7:0]   capture_pointer;
+  logic         read_issue;
+  logic         read_pending;
+  logic         capture;
+  logic         squash;
+  logic [GROUPS-1:0] read_select;
+
+  logic [1:0]   bank_write;
+  logic [1:0]   bank_read;
+  logic [5:0]   bank_address [2];
+  logic [511:0] bank_data [2];
+  logic         capture_clk;
+
+  // Register the adapter inputs at the pins
+  always_ff @(posedge clk) begin
+    input_valid <= adp_rx_valid;
+    input_data <= adp_rx_data;
+    input_seq <= adp_rx_seq;
+  end
+
+  // Remember the ready that the adapter saw with the beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_ready <= 1'b0;
+    end else begin
+      input_ready <= adp_rx_ready;
+    end
+  end
+
+  assign input_beat = input_valid && input_ready;
+
+  // Compare with the expected sequence number
+  assign match = input_seq == expected;
+  assign write_enable = input_beat && match;
+  assign flit_done = write_enable && write_beat == 2'd3;
+
+  // Track the flit being written
+  // The rollback waits one cycle after link_stop, because a beat can still be transferred at the edge that samples it.
+  // That beat is written first, and a flit that it completes is kept.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expected <= '0;
+      write_flit <= '0;
+      write_beat <= '0;
+      stop_delayed <= 1'b0;
+      ev_drop <= 1'b0;
+    end else begin
+      stop_delayed <= link_stop;
+      ev_drop <= input_beat && write_beat == 2'd0 && !match;
+      if (link_init) begin
+        expected <= '0;
+        write_beat <= '0;
+      end else begin
+        if (flit_done) begin
+          expected <= expected + 8'd1;
+          write_flit <= write_flit + 6'd1;
+        end
+        if (stop_delayed) begin
+          write_beat <= '0;
+        end else if (input_beat) begin
+          write_beat <= write_beat + 2'd1;
+        end
+      end
+    end
+  end
+
+  assign rx_expected_seq = expected;
+
+  // Hold ready low while three more beats would not fit
+  // The beat in the input register, the one under the current ready and the one under the next all need a slot.
+  assign used_beats = {write_flit, write_beat} - capture_pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      adp_rx_ready <= 1'b0;
+    end else begin
+      adp_rx_ready <= link_up && !link_stop && used_beats <= 8'd125;
+    end
+  end
+
+  // Read whole flits, yielding the bank to a write
+  assign read_issue = issue_pointer[7:2] != write_flit && !(write_enable && write_beat[0] == issue_pointer[0]);
+
+  // Capture the read data or read the beat again
+  // A read is issued before it is known that the read register will be free, and a beat that finds the register
+  // still full is read again from the capture pointer.
+  assign capture = read_pending && (!buffer_valid || buffer_ready);
+  assign squash = read_pending && !capture;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_pointer <= '0;
+      capture_pointer <= '0;
+      read_pending <= 1'b0;
+      buffer_valid <= 1'b0;
+    end else begin
+      read_pending <= read_issue && !squash;
+      if (squash) begin
+        issue_pointer <= capture_pointer;
+      end else if (read_issue) begin
+        issue_pointer <= issue_pointer + 8'd1;
+      end
+      if (capture) begin
+        capture_pointer <= capture_pointer + 8'd1;
+      end
+      buffer_valid <= capture || (buffer_valid && !buffer_ready);
+    end
+  end
+
+  // Split the beats over two banks, odd beats in bank 1
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    assign bank_write[bank] = write_enable && write_beat[0] == 1'(bank);
+    assign bank_read[bank] = read_issue && issue_pointer[0] == 1'(bank);
+    assign bank_address[bank] = bank_write[bank] ? {write_flit[4:0], write_beat[1]} : issue_pointer[6:1];
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      llr_sram_64x256 u_sram (
+        .clk        (clk),
+        .enable     (bank_write[bank] || bank_read[bank]),
+        .write      (bank_write[bank]),
+        .address    (bank_address[bank]),
+        .write_data (input_data[256*half +: 256]),
+        .read_data  (bank_data[bank][256*half +: 256])
+      );
+    end
+  end
+
+  // Replicate the bank select for the read multiplexer
+  always_ff @(posedge clk) begin
+    read_select <= {GROUPS{issue_pointer[0]}};
+  end
+
+  llr_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  // Register the read data
+  always_ff @(posedge capture_clk) begin
+    buffer_beat <= capture_pointer[1:0];
+    for (int group = 0; group < GROUPS; group++) begin
+      buffer_data[64*group +: 64] <= read_select[group] ? bank_data[1][64*group +: 64] : bank_data[0][64*group +: 64];
+    end
+  end
+
+endmodule
