@@ -1,0 +1,3 @@
+# Synthesis settings
+
+set synthesis_effort medium
