@@ -56,11 +56,23 @@ module llr_steer (
   logic [LANES-1:0][2:0]  lane_code;
   logic                   half_mode;
 
+  // Copy the lane map beside the lanes
+  // The loss handler sits in the centre of the strip, so the map is registered here before it is counted.
+  logic [67:0] failed_copy;
+  logic        half_copy;
+  logic        upper_copy;
+
+  always_ff @(posedge clk) begin
+    failed_copy <= steer_failed;
+    half_copy <= steer_half;
+    upper_copy <= steer_upper;
+  end
+
   // Count failed lanes per group of eight
   // Counts wrap above seven, which is harmless because they are used only with four or fewer failed lanes. The last group needs no count of its own.
   always_ff @(posedge clk) begin
     for (int group = 0; group < GROUPS - 1; group++) begin
-      group_count[group] <= count_ones(steer_failed[8*group +: 8]);
+      group_count[group] <= count_ones(failed_copy[8*group +: 8]);
     end
   end
 
@@ -89,23 +101,32 @@ module llr_steer (
   for (genvar lane = 0; lane < LANES; lane++) begin : g_code
     localparam int GROUP = lane / 8;
 
+    logic [2:0] prefix_next;
+    logic [2:0] prefix;
     logic [2:0] below;
 
+    // Count failed lanes below this one in its group, beside the group offsets
     always_comb begin
-      below = group_offset[GROUP];
+      prefix_next = 3'd0;
       for (int i = 8 * GROUP; i < lane; i++) begin
-        below = below + {2'b00, steer_failed[i]};
+        prefix_next = prefix_next + {2'b00, failed_copy[i]};
       end
     end
 
+    always_ff @(posedge clk) begin
+      prefix <= prefix_next;
+    end
+
+    assign below = group_offset[GROUP] + prefix;
+
     always_comb begin
-      if (steer_half) begin
-        if (steer_upper) begin
+      if (half_copy) begin
+        if (upper_copy) begin
           lane_code_next[lane] = lane >= 36 ? CODE_UPPER : CODE_ZERO;
         end else begin
           lane_code_next[lane] = lane < 32 ? CODE_LOWER : CODE_ZERO;
         end
-      end else if (steer_failed[lane] || below > 3'd4 || (lane > 63 && int'(below) < lane - 63)) begin
+      end else if (failed_copy[lane] || below > 3'd4 || (lane > 63 && int'(below) < lane - 63)) begin
         lane_code_next[lane] = CODE_ZERO;
       end else begin
         lane_code_next[lane] = below;
