@@ -32,6 +32,7 @@ module llr_rx_buffer (
   logic         input_beat;
 
   logic [7:0]   expected;
+  logic [7:0]   expected_next;
   logic [5:0]   write_flit;
   logic [1:0]   write_beat;
   logic         stop_delayed;
@@ -78,11 +79,13 @@ module llr_rx_buffer (
   assign flit_done = write_enable && write_beat == 2'd3;
 
   // Track the flit being written
+  // The next expected number is kept ready in its own register, so that the compare alone sets the update.
   // The rollback waits one cycle after link_stop, because a beat can still be transferred at the edge that samples it.
   // That beat is written first, and a flit that it completes is kept.
   always_ff @(posedge clk) begin
     if (rst) begin
       expected <= '0;
+      expected_next <= 8'd1;
       write_flit <= '0;
       write_beat <= '0;
       stop_delayed <= 1'b0;
@@ -92,10 +95,12 @@ module llr_rx_buffer (
       ev_drop <= input_beat && write_beat == 2'd0 && !match;
       if (link_init) begin
         expected <= '0;
+        expected_next <= 8'd1;
         write_beat <= '0;
       end else begin
         if (flit_done) begin
-          expected <= expected + 8'd1;
+          expected <= expected_next;
+          expected_next <= expected_next + 8'd1;
           write_flit <= write_flit + 6'd1;
         end
         if (stop_delayed) begin
