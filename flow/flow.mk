@@ -9,6 +9,8 @@ SHIFT_SDC_FILE ?= constraints/shift.sdc
 STAMPS = $(RESULTS)/stamps
 LOGS = $(RESULTS)/logs
 LIBERTY_SLOW := $(shell tclsh flow/kit_files.tcl slow)
+# The picture is drawn large, so that cells show, and then scaled down for the documents
+CONVERT ?= /usr/bin/convert
 
 export DESIGN SDC_FILE RTL_FILES THREADS
 export RESULTS_DIR = $(RESULTS)
@@ -112,6 +114,7 @@ $(STAMPS)/picture.sha: $(RESULTS)/placed.def FORCE
 
 $(RESULTS)/placed.png: $(STAMPS)/picture.sha
 	$(call logged,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,picture)
+	$(CONVERT) $@ -resize 1400x -strip -colors 64 $(RESULTS)/placed_small.png
 
 # Floorplan and scan targets of the placed design
 check_floorplan: $(RESULTS)/placed.def

@@ -1,0 +1,57 @@
+# Link-loss and replay unit
+
+SHELL := /bin/bash
+DESIGN := d2d_llr
+RESULTS := build/$(DESIGN)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include tools/tools.mk
+include flow/flow.mk
+
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+MACRO_MODELS := $(wildcard macros/*.sv)
+PERIOD_NS := 0.888889
+
+.PHONY: all bench model lint early ci signoff-early clean
+
+all: placed
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall --top-module $(DESIGN) $(RTL_FILES) $(MACRO_MODELS)
+
+# Build the testbench and run every run of design.json
+$(RESULTS)/bench/bench: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) design.json
+	@mkdir -p $(RESULTS)/bench
+	$(SIM_BUILD) --Mdir $(RESULTS)/bench/obj --top-module $(DESIGN)_tb -o ../bench $(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) > $(RESULTS)/bench/build.log 2>&1 || { tail -20 $(RESULTS)/bench/build.log; exit 1; }
+
+bench: $(RESULTS)/bench/bench
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$${run//,/ }; \
+	  log=$(RESULTS)/bench/$${run//[^a-z0-9_=]/_}.log; \
+	  timeout 120 $(RESULTS)/bench/bench $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    passed=$$((passed + 1)); echo "bench $$args: pass $$(grep -h '^FIGURE' $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "bench $$args: FAIL, see $$log"; grep -m 3 "BENCH FAIL\|Error" $$log; \
+	  fi; \
+	done; \
+	echo "bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Protocol models, outside CI
+model:
+	model/check $(RESULTS)/model
+
+# Constraints and taps of the placed design
+early: $(RESULTS)/placed.def
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def
+
+# Everything that CI runs
+ci:
+	.ci/steps
+
+clean:
+	rm -rf $(RESULTS)

@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at the specification's clock. Slack is at the slow corner with 5% derates and the 27 ps setup uncertainty, in the functional mode. At placement the clocks are ideal and no timing repair has run yet. Overflow and DRC count are blank until the design is routed. Area is the placed cell area reported by the placer, taps included and macros excluded, and the cell count leaves out macros, taps and end caps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `placement-01 <placement-01.rst>`_
+     - 585dbbe
+     - global placement
+     - -49.1
+     - -94.0
+     - 8.3
+     -
+     -
+     - 62,406
+     - 34,663
+   * - `placement-02 <placement-02.rst>`_
+     - f8a4ad2
+     - global placement
+     - -53.4
+     - -123.0
+     - 9.7
+     -
+     -
+     - 63,453
+     - 34,909
+   * - `placement-03 <placement-03.rst>`_
+     - 32c13c5
+     - global placement
+     - 1.0
+     - 0.0
+     - 8.9
+     -
+     -
+     - 63,377
+     - 34,912
