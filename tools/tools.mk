@@ -8,6 +8,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 REFERENCE := gatesyn ref --threads $(THREADS)
 EQUIVALENCE := eqcheck
 SIM_BUILD := poppy verilate --binary --timing -Wno-fatal -j $(THREADS)
+FOUR_STATE_SIM := poppy sim --threads $(THREADS)
 
 # Equivalence of the last netlist of the flow with the RTL
 # eqcheck refuses paths through symbolic links and inputs in its own folder, so it runs in the real
