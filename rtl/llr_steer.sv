@@ -223,16 +223,23 @@ module llr_steer (
       phase <= '0;
       phase_control <= 1'b0;
       sent_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_replay <= 1'b0;
     end else begin
       sent_valid <= adp_tx_ready & out_valid & out_done;
       if (flush) begin
         out_valid <= 1'b0;
+        out_first <= 1'b0;
+        out_replay <= 1'b0;
         skid_valid <= 1'b0;
         phase <= '0;
         phase_control <= 1'b0;
       end else begin
+        // Keep the flags low with no transfer, so that they are known from reset on
         if (out_load) begin
           out_valid <= skid_valid | take;
+          out_first <= skid_valid ? skid_first : xfer_first & take;
+          out_replay <= skid_valid ? skid_replay : beat_replay & take;
         end
         skid_valid <= ~adp_tx_ready & out_valid & (skid_valid | take);
         if (take && half_mode) begin
@@ -246,8 +253,6 @@ module llr_steer (
   always_ff @(posedge clk) begin
     sent_seq <= out_seq;
     if (out_load) begin
-      out_first <= skid_valid ? skid_first : xfer_first;
-      out_replay <= skid_valid ? skid_replay : beat_replay;
       out_done <= skid_valid ? skid_done : xfer_done;
       out_seq <= skid_valid ? skid_seq : beat_seq;
     end
