@@ -7,13 +7,14 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 MACRO_MODELS := $(wildcard macros/*.sv)
 PERIOD_NS := 0.888889
 
-.PHONY: all bench model lint early ci signoff-early clean
+.PHONY: all bench model lint early ci signoff-early signoff signoff-timing clean
 
 all: placed
 
@@ -48,6 +49,14 @@ model:
 # Constraints and taps of the placed design
 early: $(RESULTS)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def
+
+# Timing checks of the routed layout, between layouts
+signoff-timing: $(RESULTS)/final.def
+	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff/$(DESIGN)_timing
+
+# Whole sign-off of the finished layout
+signoff: $(RESULTS)/final.gds
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)_full
 
 # Everything that CI runs
 ci:

@@ -1,0 +1,4 @@
+# DEF of a layout database
+
+read_db $::env(LAYOUT_DB)
+write_def $::env(LAYOUT_DEF)
