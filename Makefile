@@ -33,7 +33,7 @@ bench: $(RESULTS)/bench/bench
 	  args=$${run//,/ }; \
 	  log=$(RESULTS)/bench/$${run//[^a-z0-9_=]/_}.log; \
 	  timeout 120 $(RESULTS)/bench/bench $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    passed=$$((passed + 1)); echo "bench $$args: pass $$(grep -h '^FIGURE' $$log)"; \
 	  else \
 	    failed=$$((failed + 1)); echo "bench $$args: FAIL, see $$log"; grep -m 3 "BENCH FAIL\|Error" $$log; \

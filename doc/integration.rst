@@ -18,7 +18,7 @@ Adapter
 The adapter keeps CRC and sequence numbers. Its obligations are these:
 
 * It numbers flits in the order in which the unit transfers them, and restarts at 0 when the link is initialized.
-* When a transfer with ``adpL_tx_first`` arrives before the last transfer of the flit in progress, the adapter discards the partial flit and gives it no sequence number. The unit cuts a flit this way on a retry or a retrain, and ``adpL_tx_valid`` may fall without a transfer in the cycle after a retry.
+* It discards the transfer taken at the edge after the unit samples its retry or error report, because the cut takes effect from that transfer. When a transfer with ``adpL_tx_first`` arrives before the last transfer of the flit in progress, it discards the partial flit and gives it no sequence number. The unit cuts a flit this way on a retry or a retrain, and ``adpL_tx_valid`` may fall without a transfer in the cycle after a retry.
 * It applies the lane map of the Interface specification, section Lane map and width, on both sides of the link, and undoes it on receive so that ``adpL_rx_data`` arrives in logical lane order. Link initialization negotiates width and lane numbering (*Chiplet die-to-die interface: how to check compatibility by layer*, in Korean, section on the layers that each standard defines), but that document gives no lane map, so this unit defines one.
 * It answers every request on ``adpL_phy_req`` with exactly one ``adpL_phy_done`` pulse, qualified by ``adpL_phy_ok``. A request that gets no answer within ``RETRAIN_TIMEOUT`` cycles takes the link down.
 * It delivers on ``adpL_rx_`` only whole flits whose CRC passed, with the same ``adpL_rx_seq`` on all four beats. It may stop in the middle of a flit when the link is lost.

@@ -272,7 +272,7 @@ Registers, interrupt and test
      - 16
      - Scan chain inputs and outputs.
 
-The APB interface follows the AMBA APB protocol with wait states and an error response. Every access, read or write, takes at least 4 ``apb_pclk`` cycles in its access phase, because it crosses into the ``clk`` domain and back. Only 32-bit accesses are supported. ``apb_pstrb`` and ``apb_pprot`` are not implemented.
+The APB interface follows the AMBA APB protocol with wait states and an error response. Every access that reaches the core, read or write, takes at least 4 ``apb_pclk`` cycles in its access phase, because it crosses into the ``clk`` domain and back. An access refused because the core is in reset can end after one. Only 32-bit accesses are supported. ``apb_pstrb`` and ``apb_pprot`` are not implemented.
 
 Flits
 -----
@@ -355,7 +355,7 @@ Replay
 
 A retry with number s is valid when s lies between the oldest unacknowledged flit and the flit in progress, both included. It acknowledges every flit before s, and the unit then replays from flit s onward, in order. A retry with s equal to the next number to be assigned acts as an acknowledge of everything sent, nothing is replayed, and it still counts in ``RETRY_COUNT``. A retry with any other number is ignored and counted in ``PROTOCOL_COUNT``. A retry while the link is not up is ignored and not counted. When an acknowledge and a retry arrive in one cycle, the acknowledge is applied first.
 
-A retry cuts the flit in progress. Transfers of that flit that are still held inside the unit are withdrawn: ``adpL_tx_valid`` may fall without a transfer in the cycle after the retry is sampled. The first replayed transfer carries ``adpL_tx_first``. When the replay reaches the cut flit, the flit is sent whole from its beat 0. Every transfer read from the retry buffer carries ``adpL_tx_replay``. The adapter discards a partial flit when a transfer with ``adpL_tx_first`` arrives before the flit's last transfer, and gives that partial flit no sequence number.
+A retry cuts the flit in progress. The unit samples the retry at a clock edge, and the transfer offered before that edge can still be taken at the next one. The adapter must discard that transfer, whatever it holds, because the cut takes effect from it. Later transfers of the cut flit are withdrawn, so ``adpL_tx_valid`` can fall without a transfer. The same holds for an error report, which cuts the flit in progress in the same way. A retry that replays nothing (see below) cuts nothing. The first replayed transfer carries ``adpL_tx_first``. When the replay reaches the cut flit, the flit is sent whole from its beat 0. Every transfer read from the retry buffer carries ``adpL_tx_replay``. The adapter discards a partial flit when a transfer with ``adpL_tx_first`` arrives before the flit's last transfer, and gives that partial flit no sequence number.
 
 A retry during a replay cuts the replay in the same way and starts again from its own number.
 
