@@ -6,7 +6,7 @@ The link-loss and replay unit (``d2d_llr``) is a strip of about 5:1 with the mes
 Mesh stop
 ---------
 
-The mesh stop sends a request only while it holds a credit for that link, and it counts the credits itself. After a core reset it holds none. When a link is first initialized after a core reset, the unit returns ``OT_ENTRIES`` credits on ``meshL_tx_credit`` (64 in this release), and from then on one credit for each entry that is freed. A request sent without a credit is a protocol error, and the unit's behaviour is then undefined. Completions and other flits need no credit.
+The mesh stop sends a request only while it holds a credit for that link, and it counts the credits itself. After a core reset it holds none. When a link is first initialized after a core reset, the unit returns ``OT_ENTRIES`` credits on ``meshL_tx_credit`` (48 in this release), and from then on one credit for each entry that is freed. A request sent without a credit is a protocol error, and the unit's behaviour is then undefined. Completions and other flits need no credit.
 
 The receive side of the mesh stop must never wait on its transmit side. While a link is down, poisoned completions can arrive faster than ``meshL_rx_`` takes them, and ``meshL_tx_ready`` may stay low until they have left. A mesh stop that holds ``meshL_rx_ready`` low until it can send on ``meshL_tx_`` will deadlock.
 

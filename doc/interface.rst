@@ -339,7 +339,7 @@ A completion from the far die is forwarded to the mesh stop only if its entry nu
 Request credits
 ---------------
 
-After a core reset the mesh stop holds no credits for either link. When link L is first initialized after a core reset, the unit returns ``OT_ENTRIES`` credits on ``meshL_tx_credit``, at most one per cycle. From then on it returns one credit each time an entry is freed, for whatever reason: a completion, a poisoned completion from the table walk, or the immediate poisoned completion of a request on a down link. At any time, the credits held by the mesh stop plus the entries in use plus the credits not yet returned equal ``OT_ENTRIES``. A later initialization of a revived link returns no further credits. ``OT_ENTRIES`` is 64 in this release (``OT_ENTRIES`` in the ``ID`` register).
+After a core reset the mesh stop holds no credits for either link. When link L is first initialized after a core reset, the unit returns ``OT_ENTRIES`` credits on ``meshL_tx_credit``, at most one per cycle. From then on it returns one credit each time an entry is freed, for whatever reason: a completion, a poisoned completion from the table walk, or the immediate poisoned completion of a request on a down link. At any time, the credits held by the mesh stop plus the entries in use plus the credits not yet returned equal ``OT_ENTRIES``. A later initialization of a revived link returns no further credits. ``OT_ENTRIES`` is 48 in this release, and the ``ID`` register gives it.
 
 Sequence numbers and acknowledges
 ---------------------------------
@@ -456,7 +456,7 @@ Registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0 
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C4C5240
+     - 0x4C4C5230
      - Bits 31:8 identify the unit, bits 7:0 give ``OT_ENTRIES``.
    * - 0x004
      - ``DRAIN``

@@ -116,7 +116,7 @@ Four 64x256 SRAMs form two banks of 512 bits by 64 beats, 32 flits in all. Beats
 Outstanding table
 ~~~~~~~~~~~~~~~~~
 
-A 128x64 payload SRAM and a flop state array track the requests sent to the far die, 64 entries per link (parameter ``OT_ENTRIES``, accepted from 48 to 80). The mesh stop sends a request only when it holds a credit. The unit returns ``OT_ENTRIES`` credits after the first initialization that follows a core reset, and one credit each time an entry is freed. A request in decode therefore always finds a free entry and never stalls the completions behind it.
+A 128x64 payload SRAM and a flop state array track the requests sent to the far die, 48 entries per link (parameter ``OT_ENTRIES``, accepted from 48 to 80, planned at 64 and set from the first synthesis as below). The mesh stop sends a request only when it holds a credit. The unit returns ``OT_ENTRIES`` credits after the first initialization that follows a core reset, and one credit each time an entry is freed. A request in decode therefore always finds a free entry and never stalls the completions behind it.
 
 A request takes the next free entry, which is computed a cycle ahead. The entry number and the entry's 2-bit generation form the link tag, and the original header is written to the entry's row. A completion reads the row back, restores the requester's tag and frees the entry. It is accepted only if the entry is in use and the generation matches, and anything else is dropped and counted. The SRAM sees at most one allocation and one completion every four cycles, so one port with reads first and one buffered write serves both.
 
@@ -174,7 +174,40 @@ The target of about 49,000 cells counts cells as placed, with scan, repair and b
 Measured
 ~~~~~~~~
 
-The cell count of the first synthesis will be recorded here, with the ``OT_ENTRIES`` chosen from it.
+The first synthesis of the full RTL, at 64 entries, gave 52,294 cells with 17,902 flops, and 63,377 cells were placed (run placement-03 in ``runs/``, commit 32c13c5). Every value of ``OT_ENTRIES`` from 48 to 80 leaves the count far above 49,000, and 48 comes nearest, so ``OT_ENTRIES`` is 48. Throughput does not depend on it.
+
+The planned size is therefore corrected to about 63,000 cells as placed, within the specification's ceiling of 98,000. The flops by unit, from the synthesized netlist, are below. The flat netlist keeps unit names on flops only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Flops per link
+     - Planned
+   * - Transmit path (ingress and skid, decode, hold and select registers)
+     - 2,755
+     - 1,700
+   * - Retry buffer read register
+     - 518
+     - (in transmit)
+   * - Steering and adapter output
+     - 1,661
+     - 1,100
+   * - Receive elastic buffer
+     - 1,089
+     - 1,100
+   * - Outstanding table
+     - 1,470
+     - 1,700 with mesh output
+   * - Mesh receive output
+     - 1,048
+     -
+   * - Loss handler, registers and APB (shared, in all)
+     - 826
+     - 700
+
+The growth is on the transmit side. A skid register after the ingress, a hold register after the retry buffer's read register, and a skid register after the adapter output (each 512 or 544 bits) keep replay and transmit at one beat per cycle with registered back-pressure. Nothing was added to reach a size, and nothing was removed.
 
 Main sizes and margins
 ----------------------

@@ -1,7 +1,7 @@
 // Link-loss and replay unit
 
 module d2d_llr #(
-  parameter int OT_ENTRIES = 64
+  parameter int OT_ENTRIES = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 // One link
 
 module llr_link #(
-  parameter int OT_ENTRIES = 64
+  parameter int OT_ENTRIES = 48
 ) (
   input  logic         clk,
   input  logic         rst,

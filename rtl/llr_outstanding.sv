@@ -1,7 +1,7 @@
 // Outstanding table
 
 module llr_outstanding #(
-  parameter int OT_ENTRIES = 64
+  parameter int OT_ENTRIES = 48
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -1,7 +1,7 @@
 // Register file
 
 module llr_regs #(
-  parameter int OT_ENTRIES = 64
+  parameter int OT_ENTRIES = 48
 ) (
   input  logic             clk,
   input  logic             rst,

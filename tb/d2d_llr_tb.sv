@@ -45,7 +45,7 @@ module d2d_llr_tb;
   localparam logic [11:0] A_LANES_HI   = 12'h110;
   localparam logic [11:0] A_CODE       = 12'h11C;
 
-  localparam logic [31:0] ID_VALUE  = 32'h4C4C5240;
+  localparam logic [31:0] ID_VALUE  = 32'h4C4C5230;
   localparam logic [31:0] IRQ_BITS  = 32'h0000_0F0F;
 
   // Ports
@@ -1428,8 +1428,8 @@ module d2d_llr_tb;
     wait_cycles(2);
     if (!quiet_seen) fail("core reset never checked");
     for (int L = 0; L < 2; L++) wait_state_body(L, ST_UP, 400, "initialization after power-on");
-    for (int L = 0; L < 2; L++) wait_credits_body(L, 64, 300);
-    note("both links up, 64 credits each");
+    for (int L = 0; L < 2; L++) wait_credits_body(L, llr_ref_model::OT_ENTRIES, 300);
+    note($sformatf("both links up, %0d credits each", llr_ref_model::OT_ENTRIES));
   endtask
 
   // Quiescence and register checks
@@ -1511,8 +1511,8 @@ module d2d_llr_tb;
       llr_ref_model m = model[L];
       m.flush_deliver();
       m.pending.delete();
-      if (m.credits_granted && m.credits + m.mesh_outstanding != 64)
-        fail($sformatf("link %0d: mesh stop holds %0d credits at rest, expected 64", L, m.credits));
+      if (m.credits_granted && m.credits + m.mesh_outstanding != llr_ref_model::OT_ENTRIES)
+        fail($sformatf("link %0d: mesh stop holds %0d credits at rest, expected %0d", L, m.credits, llr_ref_model::OT_ENTRIES));
       if (!m.credits_granted && m.credits != 0)
         fail($sformatf("link %0d: credits before initialization", L));
     end
@@ -1602,10 +1602,10 @@ module d2d_llr_tb;
 
   // Link control
 
-  // Wait for all 64 entries of a table to be in use
+  // Wait for every entry of a table to be in use
   task automatic fill_table_body(int L, int limit);
     int waited = 0;
-    while (model[L].in_use < 64) begin
+    while (model[L].in_use < llr_ref_model::OT_ENTRIES) begin
       @(posedge clk);
       waited++;
       if (waited > limit) begin
@@ -2151,7 +2151,7 @@ module d2d_llr_tb;
     for (int L = 0; L < 2; L++) require(model[L].fresh_poisoned >= 10, "requests poisoned on a down link");
     stray_done[1] = 1;
     quiesce();
-    for (int L = 0; L < 2; L++) require(model[L].walk_poisoned >= 64, "table walk over a full table");
+    for (int L = 0; L < 2; L++) require(model[L].walk_poisoned >= llr_ref_model::OT_ENTRIES, "table walk over a full table");
     check_all_regs();
 
     // Revive, then send late completions of the old generation
@@ -2206,7 +2206,7 @@ module d2d_llr_tb;
     note($sformatf("access right after core reset ended %s", error ? "with an error" : "normally"));
     for (int L = 0; L < 2; L++) far_reset_offer[L] = 0;
     for (int L = 0; L < 2; L++) wait_state(L, ST_UP, 400, "initialization after core reset");
-    for (int L = 0; L < 2; L++) wait_credits(L, 64, 300);
+    for (int L = 0; L < 2; L++) wait_credits(L, llr_ref_model::OT_ENTRIES, 300);
     reg_expect(A_IRQ_MASK, reg_mask);
     reg_expect(A_DRAIN, 32'd256);
     wait_cycles(600);
@@ -2228,7 +2228,7 @@ module d2d_llr_tb;
     reg_expect(A_CTRL + 12'h100, 32'h0);
     revive(1);
     wait_state(1, ST_UP, 400, "revival of a disabled link");
-    wait_credits(1, 64, 300);
+    wait_credits(1, llr_ref_model::OT_ENTRIES, 300);
     wait_cycles(500);
     quiesce();
     check_all_regs();
@@ -2310,7 +2310,7 @@ module d2d_llr_tb;
       far_hold[L] = 1;
       mesh_request_pct[L] = 70;
       far_request_pct[L] = 60;
-      far_request_limit[L] = 64;
+      far_request_limit[L] = llr_ref_model::OT_ENTRIES;
     end
     fill_table(0, 3000);
     fill_table(1, 3000);
@@ -2326,7 +2326,7 @@ module d2d_llr_tb;
       int cpl0 = model[0].completions;
       int cpl1 = model[1].completions;
       wait_cycles(800);
-      if (model[0].completions - cpl0 < 64 || model[1].completions - cpl1 < 64) fail("completions stalled after a full table");
+      if (model[0].completions - cpl0 < llr_ref_model::OT_ENTRIES || model[1].completions - cpl1 < llr_ref_model::OT_ENTRIES) fail("completions stalled after a full table");
     end
     note("full tables with traffic from both dies");
     quiesce();
@@ -2361,7 +2361,7 @@ module d2d_llr_tb;
     for (int L = 0; L < 2; L++) mesh_hold[L] = 0;
     quiesce();
     check_all_regs();
-    for (int L = 0; L < 2; L++) require(model[L].peak_in_use == 64, "full outstanding table");
+    for (int L = 0; L < 2; L++) require(model[L].peak_in_use == llr_ref_model::OT_ENTRIES, "full outstanding table");
   endtask
 
   // Check every register
@@ -2386,7 +2386,7 @@ module d2d_llr_tb;
     reg_enable[0] = 0;
     phy_expect_kind[0] = 0;
     wait_state(1, ST_UP, 400, "initialization");
-    wait_credits(1, 64, 300);
+    wait_credits(1, llr_ref_model::OT_ENTRIES, 300);
     traffic_off();
     wait_cycles(50);
     if (model[0].state != ST_DOWN) fail("disabled link left DOWN");
@@ -2410,7 +2410,7 @@ module d2d_llr_tb;
     reg_enable[0] = 1;
     revive(0);
     wait_state(0, ST_UP, 400, "revival");
-    wait_credits(0, 64, 300);
+    wait_credits(0, llr_ref_model::OT_ENTRIES, 300);
     wait_cycles(50);
     note("reset values");
 

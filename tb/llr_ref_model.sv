@@ -6,7 +6,7 @@ class llr_ref_model;
   typedef logic [511:0]  beat_t;
   typedef logic [2047:0] flit_t;
 
-  localparam int OT_ENTRIES  = 64;
+  localparam int OT_ENTRIES  = 48;
   localparam int RETRY_FLITS = 64;
 
   // Link states
