@@ -226,6 +226,9 @@ module d2d_llr_tb;
   bit          retry_stall[2];
   int          retries_fired[2];
   bit          retry_now[2];
+  bit          ack_now[2];
+  logic [7:0]  ack_now_seq[2];
+  int          acks_ahead[2];
   bit          error_armed[2];
   int          error_position[2];
   bit          error_now[2];
@@ -446,6 +449,8 @@ module d2d_llr_tb;
       retry_ack_after[L] = 0;
       retry_stall[L] = 0;
       retries_fired[L] = 0;
+      ack_now_seq[L] = '0;
+      acks_ahead[L] = 0;
       error_position[L] = 0;
       error_with_retry[L] = 0;
       error_lanes[L] = '0;
@@ -516,6 +521,7 @@ module d2d_llr_tb;
     far_made[L] = 0;
     retry_armed[L] = 0;
     retry_now[L] = 0;
+    ack_now[L] = 0;
     error_armed[L] = 0;
     error_now[L] = 0;
     error_stream[L] = 0;
@@ -1056,6 +1062,10 @@ module d2d_llr_tb;
       next_retry_seq[L] = 8'(m.oldest);
       retry_now[L] = 0;
       retries_fired[L]++;
+    end else if (ack_now[L]) begin
+      next_ack_valid[L] = 1;
+      next_ack_seq[L] = ack_now_seq[L];
+      ack_now[L] = 0;
     end else if (retry_armed[L] && settled && position_reached(L, retry_position[L])) begin
       int span = m.far_number - m.oldest;
       int s = m.far_number;
@@ -1269,6 +1279,48 @@ module d2d_llr_tb;
       if (expect_kind == 0 && !error && unmapped) fail($sformatf("APB access to unmapped address %h ended without pslverr", addr));
       if (expect_kind == 1 && !error) fail($sformatf("APB access to %h during core reset ended without pslverr", addr));
     end
+  endtask
+
+  // Hold apb_presetn low, start an access once the front end is surely in reset, and check that
+  // apb_pready stays low until the release. The APB runner is idle, so the pins are driven here.
+  task automatic apb_held_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                 input int held_cycles, output logic [31:0] rdata, output bit error);
+    int n = 0;
+    @(negedge apb_pclk);
+    #2.5ns;
+    apb_presetn = 0;
+    repeat (5) @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge apb_pclk);
+    apb_penable = 1;
+    repeat (held_cycles) begin
+      @(pclk_sample);
+      if (apb_pready) fail($sformatf("APB access to %h completed while apb_presetn was low", addr));
+    end
+
+    // Release the reset and wait for the access to complete
+    @(negedge apb_pclk);
+    #2.5ns;
+    apb_presetn = 1;
+    forever begin
+      @(pclk_sample);
+      n++;
+      if (apb_pready) break;
+      if (n > 400) begin
+        fail($sformatf("APB access to %h held through an APB reset never completed", addr));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    @(negedge apb_pclk);
+    apb_psel = 0;
+    apb_penable = 0;
   endtask
 
   // Run every access from one process, posted like the operations below
@@ -1987,6 +2039,24 @@ module d2d_llr_tb;
     end
     note("acknowledge and retry in one cycle");
 
+    // Acknowledge the last flit sent before a retry, ahead of its replay
+    for (int k = 0; k < 4; k++) begin
+      for (int L = 0; L < 2; L++) ack_mode[L] = 0;
+      wait_cycles(60);
+      for (int L = 0; L < 2; L++) begin
+        inject_retry(L, k, 1, 0);
+        if (model[L].far_expected - model[L].oldest >= 2) begin
+          ack_now_seq[L] = 8'(model[L].far_expected - 1);
+          ack_now[L] = 1;
+          acks_ahead[L]++;
+        end
+      end
+      wait_cycles(4);
+      for (int L = 0; L < 2; L++) ack_mode[L] = 1;
+      wait_cycles(40);
+    end
+    note("acknowledges ahead of the replay");
+
     // Send numbers outside the window
     for (int L = 0; L < 2; L++) begin
       bad_acks[L] = 5;
@@ -2035,6 +2105,7 @@ module d2d_llr_tb;
     for (int L = 0; L < 2; L++) begin
       require(replay_offers_full[L] >= 12 && replay_offers_half[L] >= 5, "replay offer bound at both widths");
       require(model[L].flits_resent >= 20, "replayed flits");
+      require(acks_ahead[L] >= 3, "acknowledges of flits waiting for their replay");
       require(model[L].count_lo[llr_ref_model::C_PROTOCOL] >= 10, "ignored acknowledges and retries");
       require(model[L].count_lo[llr_ref_model::C_DROP] >= 10, "received duplicates and gaps dropped");
     end
@@ -2073,6 +2144,11 @@ module d2d_llr_tb;
     fork
       retrain(0, random_lanes(2, 0, 67), 5, "repair at half width");
       retrain(1, random_lanes(9, 0, 31), 6, "degrade again");
+    join
+    wait_cycles(300);
+    fork
+      retrain(0, random_lanes(6, 0, 31), 2, "degrade onto the upper half");
+      retrain(1, random_lanes(6, 36, 67), 1, "degrade onto the lower half");
     join
     wait_cycles(300);
     check_lanes(0);
@@ -2156,6 +2232,8 @@ module d2d_llr_tb;
 
     // Revive, then send late completions of the old generation
     revive(0);
+    revive(1, PHY_FAIL);
+    wait_state(1, ST_DOWN, 100, "failed initialization");
     revive(1, PHY_SILENT);
     wait_state(1, ST_DOWN, 300, "initialization time-out");
     revive(1);
@@ -2170,6 +2248,19 @@ module d2d_llr_tb;
     check_all_regs();
     for (int L = 0; L < 2; L++) require(model[L].stale_flits >= 8, "stale completions dropped");
     require(timeouts[1] >= 2, "retrain and initialization time-outs");
+
+    // Fill both tables again, so that every entry is taken with the generation left by the walk
+    for (int L = 0; L < 2; L++) begin
+      traffic_on(L);
+      far_hold[L] = 1;
+      mesh_request_pct[L] = 60;
+    end
+    fill_table(0, 3000);
+    fill_table(1, 3000);
+    for (int L = 0; L < 2; L++) far_hold[L] = 0;
+    note("both tables full after revival");
+    quiesce();
+    check_all_regs();
   endtask
 
   // Reset the core alone
@@ -2268,6 +2359,17 @@ module d2d_llr_tb;
       reg_timeout = v;
       wait_cycles(range(100, 300));
     end
+
+    // Start a write, then a read, while the front end is held in reset
+    for (int k = 0; k < 2; k++) begin
+      apb_held_access(k == 0, A_TIMEOUT, 32'h3C3C + 32'(k), 20 + 8 * k, v, error);
+      if (error) fail("access held through an APB reset ended with pslverr");
+      if (k == 0) reg_timeout = 32'h3C3C;
+      else if (v !== reg_timeout) fail($sformatf("read held through an APB reset returned %h, expected %h", v, reg_timeout));
+      reg_expect(A_TIMEOUT, reg_timeout);
+    end
+    note("accesses held through APB resets");
+
     // Check the core kept running
     reg_write(A_TIMEOUT, 32'd4096);
     reg_timeout = 4096;
@@ -2329,6 +2431,19 @@ module d2d_llr_tb;
       if (model[0].completions - cpl0 < llr_ref_model::OT_ENTRIES || model[1].completions - cpl1 < llr_ref_model::OT_ENTRIES) fail("completions stalled after a full table");
     end
     note("full tables with traffic from both dies");
+    quiesce();
+
+    // Fill the tables again, once every entry has been freed by its completion
+    for (int L = 0; L < 2; L++) begin
+      traffic_on(L);
+      far_hold[L] = 1;
+      far_request_pct[L] = 0;
+      mesh_request_pct[L] = 70;
+    end
+    fill_table(0, 3000);
+    fill_table(1, 3000);
+    for (int L = 0; L < 2; L++) far_hold[L] = 0;
+    note("tables full a second time");
     quiesce();
 
     // Fill the receive buffer by holding off the mesh stop
