@@ -1,0 +1,71 @@
+# Link-loss and replay unit, base revision
+
+include = ["signoff/d2d_llr.limits.toml", "signoff/d2d_llr.bumps.toml"]
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/d2d_llr/synth.v"
+def = "build/d2d_llr/final.def"
+gds = "build/d2d_llr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM models
+# The kit ships no model for the two fakeram7 macros and a model that ORs
+# writes for fakeram_256x128, so each macro is simulated by its own model.
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after the first global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through two-stage synchronizers"
+
+# Register access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.host_request", "u_regs.host_acknowledge"]
+reason = "four-phase request and acknowledge between apb_pclk and clk, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.host_address", "u_apb.host_write", "u_apb.host_write_data", "u_regs.host_read_data", "u_regs.host_error"]
+reason = "address, write data and read data are held stable until the synchronized handshake takes them"
+
+# Unread register inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+         "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+         "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register is wider than 20 bits, addresses are word aligned, and an access starts in its setup phase without penable"
+
+# Activity for the power and drop analysis
+# The bump feed points are generated into d2d_llr.bumps.toml by scripts/bump_sources.py.
+[power]
+workload = "test=workload"
