@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow
 
 DESIGN ?= d2d_llr
 RESULTS ?= build/$(DESIGN)
@@ -9,6 +9,10 @@ SHIFT_SDC_FILE ?= constraints/shift.sdc
 STAMPS = $(RESULTS)/stamps
 LOGS = $(RESULTS)/logs
 LIBERTY_SLOW := $(shell tclsh flow/kit_files.tcl slow)
+KIT_LEFS = $(shell tclsh flow/kit_files.tcl lef)
+KIT_GDS = $(shell tclsh flow/kit_files.tcl gds)
+KLAYOUT ?= klayout
+KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 # The picture is drawn large, so that cells show, and then scaled down for the documents
 CONVERT ?= /usr/bin/convert
 
@@ -17,7 +21,8 @@ export RESULTS_DIR = $(RESULTS)
 
 COMMON = flow/common.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl $(SDC_FILE)
 
-.PHONY: synth floorplan pins power taps scan place stitch timing picture placed check_floorplan FORCE
+.PHONY: synth floorplan pins power taps scan place stitch timing picture placed check_floorplan \
+    cts groute route final gds layout routed_picture FORCE
 .DELETE_ON_ERROR:
 
 synth: $(RESULTS)/synth.v
@@ -30,7 +35,14 @@ place: $(RESULTS)/6_place.odb
 stitch: $(RESULTS)/placed.def
 timing: $(RESULTS)/place_timing.rpt
 picture: $(RESULTS)/placed.png
+routed_picture: $(RESULTS)/final.png
 placed: timing picture
+cts: $(RESULTS)/8_cts.odb
+groute: $(RESULTS)/9_groute.odb
+route: $(RESULTS)/10_route.odb
+final: $(RESULTS)/final.def
+gds: $(RESULTS)/final.gds
+layout: gds
 
 # Stamp of a stage: a hash of its commands and input files, rewritten only when that changes
 # A stage then runs again when the content of what it reads changes, not when a file is only touched.
@@ -115,6 +127,50 @@ $(STAMPS)/picture.sha: $(RESULTS)/placed.def FORCE
 $(RESULTS)/placed.png: $(STAMPS)/picture.sha
 	$(call logged,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,picture)
 	$(CONVERT) $@ -resize 1400x -strip -colors 64 $(RESULTS)/placed_small.png
+
+# Clock tree, and setup and hold repair at both corners
+$(STAMPS)/cts.sha: $(RESULTS)/7_stitched.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/settings/cts.tcl $(COMMON),$(LAYOUT))
+
+$(RESULTS)/8_cts.odb: $(STAMPS)/cts.sha
+	$(call logged,$(LAYOUT) flow/cts.tcl,cts)
+
+# Global routing and repair on its wires
+$(STAMPS)/groute.sha: $(RESULTS)/8_cts.odb FORCE
+	$(call stamp,$< flow/groute.tcl flow/settings/route.tcl flow/settings/cts.tcl $(COMMON),$(LAYOUT))
+
+$(RESULTS)/9_groute.odb: $(STAMPS)/groute.sha
+	$(call logged,$(LAYOUT) flow/groute.tcl,groute)
+
+# Antennas and detailed routing
+$(STAMPS)/route.sha: $(RESULTS)/9_groute.odb FORCE
+	$(call stamp,$< flow/route.tcl flow/settings/route.tcl $(COMMON),$(LAYOUT))
+
+$(RESULTS)/10_route.odb: $(STAMPS)/route.sha
+	$(call logged,$(LAYOUT) flow/route.tcl,route)
+
+# Fill, final checks, DEF and netlist
+$(STAMPS)/final.sha: $(RESULTS)/10_route.odb FORCE
+	$(call stamp,$< flow/final.tcl flow/settings/route.tcl flow/settings/power.tcl $(COMMON),$(LAYOUT))
+
+$(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/11_final.odb &: $(STAMPS)/final.sha
+	$(call logged,$(LAYOUT) flow/final.tcl,final)
+
+# GDS, merged from the DEF and the kit's cell layouts
+$(STAMPS)/gds.sha: $(RESULTS)/final.def FORCE
+	$(call stamp,$< flow/gds.py flow/kit_files.tcl flow/settings/platform.tcl,$(KLAYOUT))
+
+$(RESULTS)/final.gds: $(STAMPS)/gds.sha
+	$(call logged,$(KLAYOUT) -zz -rd def=$(RESULTS)/final.def -rd out=$@ -rd top=$(DESIGN) \
+	    -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" -rd tech=$(KLAYOUT_TECH) -r flow/gds.py,gds)
+
+# Picture of the routed design
+$(STAMPS)/routed_picture.sha: $(RESULTS)/final.def FORCE
+	$(call stamp,$< flow/image.tcl flow/settings/platform.tcl,$(OPENROAD))
+
+$(RESULTS)/final.png: $(STAMPS)/routed_picture.sha
+	$(call logged,QT_QPA_PLATFORM=offscreen PICTURE_DEF=final.def PICTURE_WIRES=1 $(OPENROAD) flow/image.tcl,routed_picture)
+	$(CONVERT) $@ -resize 1400x -strip -colors 64 $(RESULTS)/final_small.png
 
 # Floorplan and scan targets of the placed design
 check_floorplan: $(RESULTS)/placed.def

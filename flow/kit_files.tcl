@@ -6,5 +6,6 @@ switch [lindex $argv 0] {
     slow { puts [join [corner_libs SS]] }
     fast { puts [join [corner_libs FF]] }
     lef { puts [join [concat [list $tech_lef] $cell_lefs $macro_lefs]] }
-    default { error "ask for slow, fast or lef" }
+    gds { puts [join $cell_gds] }
+    default { error "ask for slow, fast, lef or gds" }
 }

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design at the specification's clock. Slack is at the slow corner with 5% derates and the 27 ps setup uncertainty, in the functional mode. At placement the clocks are ideal and no timing repair has run yet. Overflow and DRC count are blank until the design is routed. Area is the placed cell area reported by the placer, taps included and macros excluded, and the cell count leaves out macros, taps and end caps.
+Each row is one run of the flow on the full design at the specification's clock. Slack is at the slow corner with 5% derates and the 27 ps setup uncertainty, in the functional mode. At placement the clocks are ideal and no timing repair has run yet. After routing, slack is the flow's own on extracted wires with propagated clocks, hold is the worse of the slow and the fast corner, and each record gives what sign-off found. Overflow and DRC count are blank until the design is routed. Area is the placed cell area reported by the placer, taps included and macros excluded, and the cell count leaves out macros, taps and end caps.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +46,23 @@ Each row is one run of the flow on the full design at the specification's clock.
      -
      - 63,377
      - 34,912
+   * - `route-01 <route-01.rst>`_
+     - 7a54476
+     - fill and final DEF
+     - 52.0
+     - 0.0
+     - 9.8
+     - 0
+     - 0
+     -
+     -
+   * - `route-02 <route-02.rst>`_
+     - 622dde9
+     - GDS, whole sign-off
+     - 41.0
+     - 0.0
+     - 11.8
+     - 0
+     - 0
+     - 81,553
+     - 36,616

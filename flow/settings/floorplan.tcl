@@ -16,6 +16,9 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set supply_layers {M8 M9}
 
+# Clock wires are estimated on the layer that carries most of the tree
+set clock_wire_layer M5
+
 # Macro row along the middle of the strip
 # The row needs the macros' 433 um plus the pin channels, the gaps between pairs, both ends and the centre.
 set macro_halo 2.0

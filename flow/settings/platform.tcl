@@ -8,6 +8,8 @@ set flavours {R L SL}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap flavour $flavours { string cat $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
 
+set cell_gds [lmap flavour $flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds }]
+
 set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram7_128x64}
 set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
 
