@@ -53,7 +53,7 @@ The last column names the test or run that checks each fix.
      - The macro row draws about 3.3 W/mm2. With one feed point per bump on a 50 um grid, the static drop over the row comes to about 5%, against 3%.
      - medium
      - Each bump is a 16 um pad that feeds every M9 strap beneath it. The straps are denser over the macro row, and the row's drop is budgeted at 2.5%.
-     - IR-drop run of the first full pass, not yet run
+     - IR-drop check of the whole sign-off, not yet measured (run route-02 had no workload activity)
    * - R9
      - In R0 or MY the read pins of a 64x256 SRAM are at its south end with the write pins above them. About 1,024 nets of each pair then cross in a pin channel of about 12 um, which holds about 750 vertical tracks.
      - medium
@@ -63,7 +63,7 @@ The last column names the test or run that checks each fix.
      - Sign-off holds each port register within 44 ps of the mean clock arrival, so a tree that meets 80 ps of skew can still fail. A port then has about 445 ps inside the block, not 506.
      - medium
      - Port registers are held within 35 ps of the mean, and the port budgets are restated with the window and the clock OCV.
-     - Clock run of the first full pass, not yet run
+     - Whole sign-off of run route-02: clock checks passed, port registers within 18.9 ps of the mean in ``func`` at SS
    * - R11
      - Each outstanding entry costs about ten cells, so raising ``OT_ENTRIES`` from 64 to 80 adds a few hundred cells and cannot close a gap to 49,000.
      - medium
@@ -79,3 +79,40 @@ The last column names the test or run that checks each fix.
      - medium
      - Each SRAM wrapper has its own behavioural model (``macros/*.sv``), named as the macro's model for sign-off.
      - Every bench run
+
+Protocol model findings
+-----------------------
+
+The two protocol models (``make model``) were run before the transmit and receive RTL was written. Each broken variant and each counterexample below was seen to fail in the model, and the table gives the bench run that covers the same case at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Counterexample
+     - Outcome
+     - Bench run
+   * - Requests without credits: both tables full, each die's next request stalls ahead of a completion for the other (R3)
+     - Credits kept, as in the plan
+     - ``test=full``
+   * - Drain after a core reset shorter than the far die's answer time: an old completion matches a reused entry (R6)
+     - ``DRAIN`` register, as in the plan
+     - ``test=core_reset``
+   * - No generation check: a completion waiting in the receive buffer reaches the entry's next owner after a revival (R5)
+     - Generations, as in the plan
+     - ``test=poison``
+   * - Receive filter that accepts duplicates: a replayed flit delivered twice (R4)
+     - Expected-number filter, as in the plan
+     - ``test=replay``, ``test=random``
+   * - Output and skid registers kept through a retrain: a transfer steered with the old lane map (R7)
+     - Registers emptied on a retrain
+     - ``test=repair``
+   * - Cut flit finished before the retry acts: the retry bound of 7 cycles exceeded with a mesh gap (R1, R2)
+     - Cut at once
+     - ``test=replay``
+   * - Acknowledges lost during a retrain leave a full window that the far end never acknowledges again
+     - The adapter sends a retry with its next expected flit after a retrain (Interface specification, section Retrain)
+     - None: the bench's adapter loses no acknowledge, so this rests on the adapter
+   * - An acknowledge that arrives while a retry is pending names a flit that the retry already covers
+     - Judged against the pointers after the retry
+     - ``test=replay``
