@@ -21,7 +21,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$upright_pitch / 2 - $strap_width}] \
     -pitch $upright_pitch -offset [expr {$upright_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_cuts
 
 # Build the macro grid: each SRAM's M4 supply pins up to M5 straps, then M8 straps over the SRAM, then M9
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
@@ -30,7 +30,7 @@ add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -spacing [expr {$r
 add_pdn_stripe -grid sram -layer M8 -width $strap_width -spacing [expr {$row_pitch / 2 - $strap_width}] \
     -pitch $row_pitch -offset [expr {$row_pitch / 4}]
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cuts
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 pdngen -failed_via_report $results/power_failed_vias.rpt
