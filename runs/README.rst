@@ -66,3 +66,13 @@ Each row is one run of the flow on the full design at the specification's clock.
      - 0
      - 81,553
      - 36,616
+   * - `route-03 <route-03.rst>`_
+     - de52f29
+     - GDS, open checks only
+     - 91.4
+     - 0.0
+     - 8.4
+     - 0
+     - not run
+     -
+     - 36,268
