@@ -414,6 +414,6 @@ The ECO takes 89 ps from the adapter outputs (445 to 356 ps inside the block) an
 RTL freeze
 ----------
 
-The RTL is frozen at commit de52f29. At that commit the testbench passes every run, coverage passes, and the mutant check catches 29 of 30 and 18 of 20 in control logic. None of the open items of the sign-off runs (route-02 and route-03 in ``runs/``) calls for an RTL change: they concern the supply grid, one removal check in shift mode and the static drop. A later RTL change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit de52f29. With that RTL and the testbench of commit 6201460 every run passes, coverage passes, and the mutant check catches 29 of 30 and 18 of 20 in control logic. None of the open items of the sign-off runs (route-02 and route-03 in ``runs/``) calls for an RTL change: they concern the supply grid, one removal check in shift mode and the static drop. A later RTL change needs a reason from a report, a review finding or a failing test.
 
 The outline follows from the measured area at freeze. The 48-entry design placed 10,440 um2 of cells and taps beside 24,407 um2 of macros, 46.3% of a 632.0 x 119.1 um core. At 46.0% the core would be 75,760 um2, or 636 um at the depth of 119 um that the neighbours set. The difference of 0.3 points is inside the spread between runs, so the core stays 632.0 x 119.1 um (5.3:1) in a die of 636.1 x 123.4 um. Hold and repair buffers added behind the clock tree raise the routed utilization to about 48.7% (run route-02).
