@@ -40,4 +40,14 @@ The supply grid of this layout still has the via stacks that broke the width rul
      - 4,413 markers
      - not run
 
-Not run on this layout: DRC, LVS, routing, equivalence and gate-level simulation. The static drop check had not finished when this record was written.
+The drop check's log for VDD gave the first figure of the static drop:
+
+::
+
+   Total power      : 1.99e-01 W
+   Worstcase IR drop: 1.26e-01 V
+   Percentage drop  : 17.97 %
+
+The worst points lie in the rows of the SRAM pin channels, the worst at (559.4, 70.5) um between the retry SRAMs of link 1. In those channels the stacks from the rails to the M9 straps fall inside the macro keep-outs and are dropped, so the rails are fed only along M2 from the rows outside. The grid needs stacks or straps of its own in the channels. The figure rests on the SRAMs' typical-only views and is an estimate.
+
+Not run on this layout: DRC, LVS, routing, equivalence and gate-level simulation. The check had not finished VSS when this record was written.
