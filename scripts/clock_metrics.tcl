@@ -232,7 +232,11 @@ measure "SRAM offset" {
 measure "utilization" {
     set core [$block getCoreArea]
     set area 0.0
+    # Leave out fill, which a routed layout has in every free site
     foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            continue
+        }
         set box [$inst getBBox]
         set area [expr {$area + double([$box getDX]) * [$box getDY]}]
     }
