@@ -132,6 +132,12 @@ Adapter transmit (unit to adapter)
      - out
      - 1
      - The transfer was read from the retry buffer.
+   * - ``adpL_tx_seq``
+     - out
+     - 8
+     - Sequence number of the flit that the transfer belongs to, on every transfer.
+
+The adapter must number every flit, new or replayed, with ``adpL_tx_seq`` and never with a count of its own. After a retrain the unit chooses where the replay starts, and an acknowledge that arrives while the replay is starting would otherwise shift the adapter's count against the flits.
 
 Adapter receive (adapter to unit)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -159,8 +165,12 @@ Adapter receive (adapter to unit)
      - in
      - 8
      - Sequence number of the flit that the beat belongs to, the same on all four beats.
+   * - ``adpL_rx_first``
+     - in
+     - 1
+     - High on beat 0 of a flit, low on beats 1 to 3.
 
-The adapter checks the CRC and delivers only whole flits whose CRC passed, but it may stop in the middle of a flit when the link is lost. The unit then discards the partial flit (see `Receive order`_).
+The adapter checks the CRC and delivers only whole flits whose CRC passed. Once it has delivered beat 0 of a flit, it must deliver the other three beats, also across a retrain or a link loss, because it may already have acknowledged the flit and the far die may have freed it. Idle cycles between the beats are allowed.
 
 Acknowledge, retry, errors and PHY control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,6 +232,10 @@ These inputs have no ready. Each ``valid`` is a one-cycle event and is always ta
      - in
      - 1
      - Qualifies ``adpL_phy_done``: 1 the request succeeded, 0 it failed.
+   * - ``adpL_phy_far_init``
+     - in
+     - 1
+     - The far end has asked to initialize the link. A one-cycle event.
 
 ``adpL_phy_done`` is registered at the pin, so ``adpL_phy_req`` falls at the second rising edge of ``clk`` after the one that samples ``adpL_phy_done`` high. The PHY must take the request as answered from its done pulse onward. A done pulse while no request is pending, or in the first cycle of a request, is ignored.
 
@@ -319,11 +333,14 @@ Flit handling on transmit
 
    * - Flit from the mesh stop
      - Link up, retraining or initializing
+     - Link up and draining
      - Link down
    * - Request
      - Takes a free outstanding entry, carries its link tag to the far die
      - Completed at once with poison, not sent
+     - Completed at once with poison, not sent
    * - Completion, other, reserved
+     - Sent unchanged
      - Sent unchanged
      - Accepted and dropped
 
@@ -334,12 +351,12 @@ The mesh stop sends a request only while it holds a request credit. A request se
 Flit handling on receive
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A completion from the far die is forwarded to the mesh stop only if its entry number is below ``OT_ENTRIES``, the entry is in use, and the generation matches. The unit then replaces header bits 31:4 (``tag`` and ``requester``) with those of the original request, keeps every other bit as received, frees the entry and returns one credit. Any other completion is dropped and counted in ``STALE_COUNT``. Requests, other and reserved flits from the far die are forwarded unchanged.
+A completion from the far die is forwarded to the mesh stop only if the link is not draining, its entry number is below ``OT_ENTRIES``, the entry is in use, and the generation matches. The unit then replaces header bits 31:4 (``tag`` and ``requester``) with those of the original request, keeps every other bit as received, frees the entry and returns one credit. Any other completion is dropped and counted in ``STALE_COUNT``. Requests, other and reserved flits from the far die are forwarded unchanged.
 
 Request credits
 ---------------
 
-After a core reset the mesh stop holds no credits for either link. When link L is first initialized after a core reset, the unit returns ``OT_ENTRIES`` credits on ``meshL_tx_credit``, at most one per cycle. From then on it returns one credit each time an entry is freed, for whatever reason: a completion, a poisoned completion from the table walk, or the immediate poisoned completion of a request on a down link. At any time, the credits held by the mesh stop plus the entries in use plus the credits not yet returned equal ``OT_ENTRIES``. A later initialization of a revived link returns no further credits. ``OT_ENTRIES`` is 48 in this release, and the ``ID`` register gives it.
+After a core reset the mesh stop holds no credits for either link, and it must clear its own credit count when it is reset with the unit. The unit returns ``OT_ENTRIES`` credits on ``meshL_tx_credit`` once for each core reset, at most one per cycle. They start when the drain interval after the first successful initialization ends (see `Link bring-up`_), or at once when the first initialization after the core reset fails or times out, whichever comes first. Later initializations return no credits. From then on the unit returns one credit each time an entry is freed, for whatever reason: a completion, a poisoned completion from the table walk, or the immediate poisoned completion of a request on a down or draining link. At any time, the credits held by the mesh stop plus the entries in use plus the credits not yet returned equal ``OT_ENTRIES``. ``OT_ENTRIES`` is 48 in this release, and the ``ID`` register gives it.
 
 Sequence numbers and acknowledges
 ---------------------------------
@@ -386,7 +403,7 @@ Receive order
 
 The receive side keeps the next expected sequence number for each link, 0 after initialization. A flit is written into the receive buffer only if its sequence number equals the expected number. Every other flit (a duplicate from a replay, or a flit that arrives after a gap) is dropped and counted in ``DROP_COUNT``. The expected number advances when the fourth beat of a flit is written, and the flit is delivered to the mesh stop only after that. Delivery is therefore in order and exactly once across retries and retrains.
 
-If a retrain or link loss starts while a flit is partly received, its beats are discarded and the expected number does not advance. The receive buffer holds 32 flits. ``adpL_rx_ready`` falls while the buffer cannot take the beats that may already be on their way, so no beat is ever lost for lack of space.
+A retrain or a link loss does not discard a partly received flit, since the adapter finishes it. Only an initialization discards it. A beat with ``adpL_rx_first`` high while a flit is partly received discards the partial flit and starts a new one, and a beat with ``adpL_rx_first`` low while no flit is in progress is dropped. Both are protocol errors of the adapter and are counted in ``PROTOCOL_COUNT``. The receive buffer holds 32 flits. ``adpL_rx_ready`` falls while the buffer cannot take the beats that may already be on their way, so no beat is ever lost for lack of space.
 
 Flits already in the receive buffer when a link goes down are still delivered.
 
@@ -436,9 +453,13 @@ Poisoned completions and forwarded flits share ``meshL_rx_``. The order between 
 Link bring-up
 ~~~~~~~~~~~~~
 
-A link comes up only through initialization. After a core reset, each link stays ``DOWN`` for ``DRAIN`` cycles, so that the far die can finish answering requests that the reset forgot. The unit then initializes every link whose ``CTRL.enable`` is set. A down link is revived when software writes 1 to ``CTRL.revive``, which is taken only while the link is ``DOWN``, its table walk has finished and the drain interval after a core reset is over.
+A link comes up only through initialization. After a core reset the unit initializes every link whose ``CTRL.enable`` is set. A down link is revived when software writes 1 to ``CTRL.revive``, which is taken only while the link is ``DOWN`` and its table walk has finished.
 
-To initialize, the unit raises ``adpL_phy_req`` with kind 1 and enters ``INIT``. On success, both ends restart their sequence numbers at 0, the retry buffer is empty, the receive side expects 0, the failed-lane map is cleared, the link is at full width, and the link enters ``UP``. On failure or time-out the link returns to ``DOWN``, and software can revive it again.
+To initialize, the unit raises ``adpL_phy_req`` with kind 1 and enters ``INIT``. On success, both ends restart their sequence numbers at 0, the retry buffer is empty, a partly received flit is discarded, the receive side expects 0, the failed-lane map is cleared, the link is at full width, and the link enters ``UP``. On failure or time-out the link returns to ``DOWN``, and software can revive it again.
+
+When the far end asks for initialization (``adpL_phy_far_init``), the unit answers with an initialization of its own. If the link is ``UP``, it is first taken down as for a lost link (interrupt event 0 and the table walk), and the unit raises ``adpL_phy_req`` with kind 1 once the walk has finished. In ``REPAIR`` or ``DEGRADE`` the request is held until the PHY has answered the retrain, and the link is then taken down and initialized in the same way, whatever the answer. In ``DOWN`` the unit initializes once any walk has finished, if ``CTRL.enable`` is set, and in ``INIT`` the request is ignored. The adapter must not complete the far end's initialization before this unit raises its own request with kind 1, so that both ends have emptied their buffers and poisoned their outstanding requests before the sequence numbers restart.
+
+The far die may still answer requests that a core reset of this unit forgot, and its answers can carry link tags that new requests use again. Therefore the first successful initialization after a core reset is followed by a drain interval of ``DRAIN`` cycles. The link is ``UP`` throughout, and ``STATE.draining`` is set. Every completion from the far die is dropped and counted in ``STALE_COUNT``, and every request from the mesh stop is completed at once with poison, as on a down link. Requests can arrive only if the first initialization had failed, because the credits start when the interval ends. A write to ``DRAIN`` during the interval takes effect at once. The far die must send every completion for a request that it received before an initialization within ``DRAIN`` cycles after the link is up again, which is 3.6 us with the reset value. A link that goes down during the interval ends it, and the interval runs again after the next successful initialization.
 
 Registers
 ---------
@@ -461,8 +482,8 @@ Registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0 
    * - 0x004
      - ``DRAIN``
      - RW
-     - 256
-     - Bits 15:0, cycles that links stay down after a core reset.
+     - 4096
+     - Bits 15:0, cycles of the drain interval after the first successful initialization that follows a core reset.
    * - 0x008
      - ``RETRAIN_TIMEOUT``
      - RW
@@ -487,7 +508,7 @@ Registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0 
      - ``STATE``
      - RO
      - 0
-     - Bits 2:0 state code, bit 3 half width, bit 4 upper half, bit 5 table walk busy, bits 15:8 next flit to send, bits 23:16 oldest unacknowledged flit, bits 31:24 next expected receive flit.
+     - Bits 2:0 state code, bit 3 half width, bit 4 upper half, bit 5 table walk busy, bit 6 ``draining``, bits 15:8 next flit to send, bits 23:16 oldest unacknowledged flit, bits 31:24 next expected receive flit.
    * - 0x108 + 0x100 L
      - ``LANES_LO``
      - RO
@@ -542,7 +563,7 @@ Registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0 
      - ``PROTOCOL_COUNT``
      - counter
      - 0
-     - Acknowledges and retries ignored for their number.
+     - Acknowledges and retries ignored for their number, and received beats whose ``adpL_rx_first`` breaks the flit framing.
 
 Interrupt events, bit 8L + n of ``IRQ_STATUS``:
 
@@ -558,7 +579,7 @@ Interrupt events, bit 8L + n of ``IRQ_STATUS``:
    * - 2
      - An initialization finished and the link is up.
    * - 3
-     - An acknowledge or retry was ignored for its number.
+     - An acknowledge or retry was ignored for its number, or a received beat broke the flit framing.
 
 Where requests meet
 -------------------
@@ -586,5 +607,9 @@ Where requests meet
      - The write wins and the counter reads 0.
    * - ``CTRL.revive`` while not ``DOWN`` or walk busy
      - Ignored.
+   * - ``adpL_phy_far_init`` and ``CTRL.revive`` together
+     - One initialization is made.
+   * - ``adpL_phy_far_init`` and an error report in one cycle while ``UP``
+     - The far-end request wins. The link is taken down and initialized, and the error report is counted only.
    * - APB access during a core reset
      - Error response, no effect.
