@@ -6,23 +6,25 @@ The link-loss and replay unit (``d2d_llr``) is a strip of about 5:1 with the mes
 Mesh stop
 ---------
 
-The mesh stop sends a request only while it holds a credit for that link, and it counts the credits itself. After a core reset it holds none. When a link is first initialized after a core reset, the unit returns ``OT_ENTRIES`` credits on ``meshL_tx_credit`` (48 in this release), and from then on one credit for each entry that is freed. A request sent without a credit is a protocol error, and the unit's behaviour is then undefined. Completions and other flits need no credit.
+The mesh stop sends a request only while it holds a credit for that link, and it counts the credits itself. It must clear that count when it is reset with the unit, so that it holds none after a core reset. The unit returns ``OT_ENTRIES`` credits on ``meshL_tx_credit`` (48 in this release) once for each core reset, when the first initialization after it has succeeded and its drain interval has ended, or when that initialization fails. From then on it returns one credit for each entry that is freed, and no more at later initializations. A request sent without a credit is a protocol error, and the unit's behaviour is then undefined. Completions and other flits need no credit.
 
 The receive side of the mesh stop must never wait on its transmit side. While a link is down, poisoned completions can arrive faster than ``meshL_rx_`` takes them, and ``meshL_tx_ready`` may stay low until they have left. A mesh stop that holds ``meshL_rx_ready`` low until it can send on ``meshL_tx_`` will deadlock.
 
-A core reset ends every transaction in flight without a completion. You must therefore reset the mesh stop together with the unit, or the mesh stop must time out its own requests. For ``DRAIN`` cycles after a core reset, completions from the far die are dropped.
+A core reset ends every transaction in flight without a completion. You must therefore reset the mesh stop together with the unit, or the mesh stop must time out its own requests. For ``DRAIN`` cycles after the first successful initialization that follows a core reset, completions from the far die are dropped, and requests are completed at once with poison.
+
+The far die must send every completion for a request that it received before an initialization within ``DRAIN`` cycles after the link is up again. The reset value of 4096 cycles gives it 3.6 us. If your far die can take longer, write a larger value to ``DRAIN`` during the initialization. A completion that arrives later can match an entry that a new request has taken.
 
 Adapter
 -------
 
 The adapter keeps CRC and sequence numbers. Its obligations are these:
 
-* It numbers flits in the order in which the unit transfers them, and restarts at 0 when the link is initialized.
+* It numbers every transmitted flit, new or replayed, with ``adpL_tx_seq``, and never with a count of its own, because after a retrain the unit chooses where the replay starts.
 * It discards the transfer taken at the edge after the unit samples its retry or error report, because the cut takes effect from that transfer. When a transfer with ``adpL_tx_first`` arrives before the last transfer of the flit in progress, it discards the partial flit and gives it no sequence number. The unit cuts a flit this way on a retry or a retrain, and ``adpL_tx_valid`` may fall without a transfer in the cycle after a retry.
 * It applies the lane map of the Interface specification, section Lane map and width, on both sides of the link, and undoes it on receive so that ``adpL_rx_data`` arrives in logical lane order. Link initialization negotiates width and lane numbering (*Chiplet die-to-die interface: how to check compatibility by layer*, in Korean, section on the layers that each standard defines), but that document gives no lane map, so this unit defines one.
 * It answers every request on ``adpL_phy_req`` with exactly one ``adpL_phy_done`` pulse, qualified by ``adpL_phy_ok``. A request that gets no answer within ``RETRAIN_TIMEOUT`` cycles takes the link down.
-* It delivers on ``adpL_rx_`` only whole flits whose CRC passed, with the same ``adpL_rx_seq`` on all four beats. It may stop in the middle of a flit when the link is lost.
-* Once a retrain has finished, it sends a retry naming its next expected flit, because acknowledges in flight during the retrain may be lost. A link is initialized only when both ends initialize together.
+* It delivers on ``adpL_rx_`` only whole flits whose CRC passed, with ``adpL_rx_first`` on beat 0 and the same ``adpL_rx_seq`` on all four beats. Once it has delivered beat 0, it delivers the other three, also across a retrain or a link loss, because it may already have acknowledged the flit.
+* Once a retrain has finished, it sends a retry naming its next expected flit, because acknowledges in flight during the retrain may be lost. A link is initialized only when both ends initialize together. When the far end asks for an initialization, the adapter raises ``adpL_phy_far_init`` for one cycle and completes the initialization only after the unit has raised ``adpL_phy_req`` with kind 1, because the unit first takes the link down and completes its outstanding requests with poison.
 
 Acknowledges and retries are one-cycle events without ``ready``. An acknowledge names the last flit that the far die has received, and a retry names the first flit to replay. The numbers that the unit accepts, and what it does with the rest, are given in the Interface specification, sections Sequence numbers and acknowledges and Replay. An acknowledge or retry with a number outside those windows is ignored and counted in ``PROTOCOL_COUNT``, so a wrong number does no harm but can stall the link until a correct one arrives.
 

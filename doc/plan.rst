@@ -99,7 +99,7 @@ A retry request is registered at the pin and acts on the select stage in the nex
    * - 4
      - Read register.
    * - 5
-     - Lane steering into the output register. The beat is offered with ``first`` and ``replay``.
+     - Lane steering into the output register. The beat is offered with ``first``, ``replay`` and its flit's number on ``adpL_tx_seq``.
 
 The first replayed beat is offered 5 cycles after the retry, at full and at half rate, and the limit is 7. Cycles in which ``adpL_tx_ready`` is low add to this. A retry during a replay cuts the replay in the same way. A retrain restarts replay through the same path, so no beat steered with an old lane map leaves after a retrain.
 
@@ -111,12 +111,12 @@ The output stage maps 512 logical bits onto 68 physical lanes of 8 bits. At full
 Receive elastic buffer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Four 64x256 SRAMs form two banks of 512 bits by 64 beats, 32 flits in all. Beats alternate between the banks by beat number. A write and a read in one cycle collide only when both address the same bank, and the reader then waits one cycle, after which they alternate again. The write side keeps the next expected sequence number and writes a flit only when its number matches. Every other flit is dropped and counted. The expected number advances when a flit's fourth beat is written, and only then can the reader see the flit. A flit cut by a link loss is rolled back. ``adpL_rx_ready`` falls while fewer free beats remain than the input pipeline holds.
+Four 64x256 SRAMs form two banks of 512 bits by 64 beats, 32 flits in all. Beats alternate between the banks by beat number. A write and a read in one cycle collide only when both address the same bank, and the reader then waits one cycle, after which they alternate again. The write side keeps the next expected sequence number and writes a flit only when its number matches. Every other flit is dropped and counted. The expected number advances when a flit's fourth beat is written, and only then can the reader see the flit. The adapter marks beat 0 with ``adpL_rx_first`` and finishes every flit that it has started, also across a retrain or a link loss, so a partial flit is discarded only at initialization. ``adpL_rx_ready`` falls while fewer free beats remain than the input pipeline holds.
 
 Outstanding table
 ~~~~~~~~~~~~~~~~~
 
-A 128x64 payload SRAM and a flop state array track the requests sent to the far die, 48 entries per link (parameter ``OT_ENTRIES``, accepted from 48 to 80, planned at 64 and set from the first synthesis as below). The mesh stop sends a request only when it holds a credit. The unit returns ``OT_ENTRIES`` credits after the first initialization that follows a core reset, and one credit each time an entry is freed. A request in decode therefore always finds a free entry and never stalls the completions behind it.
+A 128x64 payload SRAM and a flop state array track the requests sent to the far die, 48 entries per link (parameter ``OT_ENTRIES``, accepted from 48 to 80, planned at 64 and set from the first synthesis as below). The mesh stop sends a request only when it holds a credit. The unit returns ``OT_ENTRIES`` credits once for each core reset, after the drain interval of the first successful initialization or at once when that initialization fails, and one credit each time an entry is freed. A request in decode therefore always finds a free entry and never stalls the completions behind it.
 
 A request takes the next free entry, which is computed a cycle ahead. The entry number and the entry's 2-bit generation form the link tag, and the original header is written to the entry's row. A completion reads the row back, restores the requester's tag and frees the entry. It is accepted only if the entry is in use and the generation matches, and anything else is dropped and counted. The SRAM sees at most one allocation and one completion every four cycles, so one port with reads first and one buffered write serves both.
 
@@ -127,7 +127,7 @@ Shared units
 
 The loss handler keeps one state machine per link. An error report or a failed-lane map starts a retrain. With four or fewer failed lanes it asks the PHY for repair, with more it asks for degrade onto the half that has no failed lane, and with failures in both halves it takes the link down. On success it loads the new lane map into the steering unit and restarts replay from the oldest unacknowledged flit, in sequence order, at the new width. A retrain that fails or times out takes the link down.
 
-A link comes up only through initialization, after reset or when software revives a down link once the poison walk has finished. Both ends empty their retry buffers and restart sequence numbers at 0. After a core reset the table returns no credits and drops every completion for the ``DRAIN`` interval, because the far die may still answer requests that the reset forgot.
+A link comes up only through initialization, after reset, when software revives a down link once the poison walk has finished, or when the far end asks for it on ``adpL_phy_far_init``. In the last case the unit first takes an up link down and walks its table, so that neither end strands outstanding requests. Both ends empty their retry buffers and restart sequence numbers at 0. The first successful initialization after a core reset is followed by the ``DRAIN`` interval, in which the table drops every completion and completes requests at once with poison, because the far die may still answer requests that the reset forgot. The interval counts from link-up, since the far die cannot send those answers earlier. The credits start when it ends.
 
 The register file holds the control, state, width, failed-lane map, counters and interrupt registers of the Interface specification, section Registers.
 
