@@ -2,7 +2,8 @@
 
 SCAN_NETLIST ?= $(RESULTS)/placed.v
 CLOCK_DEF ?= $(RESULTS)/8_cts.def
-CLOCK_SPEF ?=
+# Folder of extracted parasitics, one SPEF per corner (SS.spef, FF.spef), as the sign-off command writes them
+CLOCK_SPEF_DIR ?=
 CELL_LIBERTY = $(foreach file,$(LIBERTY_SLOW),$(if $(findstring fakeram,$(notdir $(file))),,$(file)))
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 
@@ -29,7 +30,8 @@ clock_metrics: $(filter $(RESULTS)/8_cts.def,$(CLOCK_DEF))
 	@mkdir -p $(LOGS)
 	@failed=0; \
 	for corner in slow fast; do \
-	  CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CORNER=$$corner bash -o pipefail -c \
+	  spef=$$([ -n "$(CLOCK_SPEF_DIR)" ] && echo "$(CLOCK_SPEF_DIR)/$$([ $$corner = slow ] && echo SS || echo FF).spef"); \
+	  CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$$spef CORNER=$$corner bash -o pipefail -c \
 	    '$(OPENROAD) scripts/clock_metrics.tcl 2>&1 | tee $(LOGS)/clock_metrics_'$$corner'.log | grep --line-buffered -E "^(PASS|FAIL|Clock and| {5}|[0-9]+ passed)"' \
 	    || failed=1; \
 	done; \
