@@ -152,7 +152,18 @@ set_propagated_clock [all_clocks]
 # Take the figures without the OCV derates, which the port budgets add on top of them
 unset_timing_derate
 if {$spef_file ne ""} {
-    read_spef $spef_file
+    # Refuse parasitics of another layout
+    # A SPEF whose nets do not match the DEF is read with warnings only, and its figures are then wrong.
+    utl::teeStringBegin
+    set failed [catch {read_spef $spef_file} message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
+        give_up "could not read $spef_file: $message"
+    }
+    set mismatches [regexp -all -line {^\[WARNING STA-\d+\]} $text]
+    if {$mismatches} {
+        give_up "$spef_file does not match $def_file: $mismatches warnings while reading it"
+    }
     puts "     parasitics from $spef_file"
 } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
