@@ -46,11 +46,11 @@ set_output_delay {*}$registers -max 356 [get_ports {scan_out[15]}]
 set_output_delay {*}$registers -min 0 [get_ports {scan_out[15]}]
 
 # Adapter, both links
-set adapter_inputs [get_ports {adp*_tx_ready adp*_rx_valid adp*_rx_data* adp*_rx_seq* adp*_ack_* adp*_retry_* adp*_err_* adp*_phy_done adp*_phy_ok}]
+set adapter_inputs [get_ports {adp*_tx_ready adp*_rx_valid adp*_rx_data* adp*_rx_seq* adp*_rx_first adp*_ack_* adp*_retry_* adp*_err_* adp*_phy_done adp*_phy_ok adp*_phy_far_init}]
 set_input_delay {*}$core -max 356 $adapter_inputs
 set_input_delay {*}$core -min 0 $adapter_inputs
 
-set adapter_outputs [get_ports {adp*_tx_valid adp*_tx_lanes* adp*_tx_first adp*_tx_replay adp*_rx_ready adp*_phy_req adp*_phy_kind* adp*_phy_half}]
+set adapter_outputs [get_ports {adp*_tx_valid adp*_tx_lanes* adp*_tx_first adp*_tx_replay adp*_tx_seq* adp*_rx_ready adp*_phy_req adp*_phy_kind* adp*_phy_half}]
 set_output_delay {*}$core -max 356 $adapter_outputs
 set_output_delay {*}$core -min 0 $adapter_outputs
 

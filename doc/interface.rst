@@ -333,7 +333,7 @@ Flit handling on transmit
 
    * - Flit from the mesh stop
      - Link up, retraining or initializing
-     - Link up and draining
+     - Before the first drain has ended
      - Link down
    * - Request
      - Takes a free outstanding entry, carries its link tag to the far die
@@ -344,7 +344,7 @@ Flit handling on transmit
      - Sent unchanged
      - Accepted and dropped
 
-While a link is retraining or initializing, flits from the mesh stop wait in the transmit path and ``meshL_tx_ready`` falls once it is full.
+The middle column holds from a core reset until the drain after the first successful initialization has ended (see `Link bring-up`_), whenever the link is not down. While a link is retraining or initializing, flits from the mesh stop wait in the transmit path and ``meshL_tx_ready`` falls once it is full.
 
 The mesh stop sends a request only while it holds a request credit. A request sent without a credit is a protocol error of the mesh stop, and the unit's behaviour is then undefined.
 
@@ -403,7 +403,7 @@ Receive order
 
 The receive side keeps the next expected sequence number for each link, 0 after initialization. A flit is written into the receive buffer only if its sequence number equals the expected number. Every other flit (a duplicate from a replay, or a flit that arrives after a gap) is dropped and counted in ``DROP_COUNT``. The expected number advances when the fourth beat of a flit is written, and the flit is delivered to the mesh stop only after that. Delivery is therefore in order and exactly once across retries and retrains.
 
-A retrain or a link loss does not discard a partly received flit, since the adapter finishes it. Only an initialization discards it. A beat with ``adpL_rx_first`` high while a flit is partly received discards the partial flit and starts a new one, and a beat with ``adpL_rx_first`` low while no flit is in progress is dropped. Both are protocol errors of the adapter and are counted in ``PROTOCOL_COUNT``. The receive buffer holds 32 flits. ``adpL_rx_ready`` falls while the buffer cannot take the beats that may already be on their way, so no beat is ever lost for lack of space.
+A retrain or a link loss does not discard a partly received flit, since the adapter finishes it. Only an initialization discards it. While the link is not up, ``adpL_rx_ready`` is high only so that a started flit can be finished, and it stays low during an initialization. A beat with ``adpL_rx_first`` high while a flit is partly received discards the partial flit and starts a new one, and a beat with ``adpL_rx_first`` low while no flit is in progress is dropped. Both are protocol errors of the adapter and are counted in ``PROTOCOL_COUNT``. The receive buffer holds 32 flits. ``adpL_rx_ready`` falls while the buffer cannot take the beats that may already be on their way, so no beat is ever lost for lack of space.
 
 Flits already in the receive buffer when a link goes down are still delivered.
 
@@ -459,7 +459,7 @@ To initialize, the unit raises ``adpL_phy_req`` with kind 1 and enters ``INIT``.
 
 When the far end asks for initialization (``adpL_phy_far_init``), the unit answers with an initialization of its own. If the link is ``UP``, it is first taken down as for a lost link (interrupt event 0 and the table walk), and the unit raises ``adpL_phy_req`` with kind 1 once the walk has finished. The transmit side stops as for an error report, and the adapter must discard transfers from the edge after it samples ``adpL_phy_far_init`` up to the initialization. In ``REPAIR`` or ``DEGRADE`` the request is held until the PHY has answered the retrain, and the link is then taken down and initialized in the same way, whatever the answer. In ``DOWN`` the unit initializes once any walk has finished, if ``CTRL.enable`` is set, and in ``INIT`` the request is ignored. The adapter must not complete the far end's initialization before this unit raises its own request with kind 1, so that both ends have emptied their buffers and poisoned their outstanding requests before the sequence numbers restart.
 
-The far die may still answer requests that a core reset of this unit forgot, and its answers can carry link tags that new requests use again. Therefore the first successful initialization after a core reset is followed by a drain interval of ``DRAIN`` cycles. The link is ``UP`` throughout, and ``STATE.draining`` is set. Every completion from the far die is dropped and counted in ``STALE_COUNT``, and every request from the mesh stop is completed at once with poison, as on a down link. Requests can arrive only if the first initialization had failed, because the credits start when the interval ends. A write to ``DRAIN`` during the interval takes effect at once. The far die must send every completion for a request that it received before an initialization within ``DRAIN`` cycles after the link is up again, which is 3.6 us with the reset value. A link that goes down during the interval ends it, and the interval runs again after the next successful initialization.
+The far die may still answer requests that a core reset of this unit forgot, and its answers can carry link tags that new requests use again. Therefore the first successful initialization after a core reset is followed by a drain interval of ``DRAIN`` cycles, during which ``STATE.draining`` is set. Every completion from the far die is dropped and counted in ``STALE_COUNT``. The interval runs on through a retrain. Until it has ended, every request from the mesh stop is completed at once with poison, as on a down link, also while the link is initializing. Such requests can arrive only if the first initialization had failed, because the credits start when the interval ends. A write to ``DRAIN`` during the interval takes effect at once. The far die must send every completion for a request that it received before an initialization within ``DRAIN`` cycles after the link is up again, which is 3.6 us with the reset value. A link that goes down during the interval ends it, and the interval runs again after the next successful initialization.
 
 Registers
 ---------

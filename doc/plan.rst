@@ -416,4 +416,6 @@ RTL freeze
 
 The RTL is frozen at commit de52f29. With that RTL and the testbench of commit 6201460 every run passes, coverage passes, and the mutant check catches 29 of 30 and 18 of 20 in control logic. None of the open items of the sign-off runs (route-02 and route-03 in ``runs/``) calls for an RTL change: they concern the supply grid, one removal check in shift mode and the static drop. A later RTL change needs a reason from a report, a review finding or a failing test.
 
+A second review of the plan (doc/design_review.rst, section Second review) found five cases in which data could be lost or duplicated across a retrain, a failed first initialization or a core reset of one die. They changed the RTL after the freeze: three adapter ports (``adpL_tx_seq``, ``adpL_rx_first``, ``adpL_phy_far_init``), the receive framing without rollback, the far-end initialization, the credit release and the drain after the first initialization. Each bench run of those cases failed on the frozen RTL and passes on the changed one. The changed RTL adds about 40 flops and keeps every latency. The outline is not changed.
+
 The outline follows from the measured area at freeze. The 48-entry design placed 10,440 um2 of cells and taps beside 24,407 um2 of macros, 46.3% of a 632.0 x 119.1 um core. At 46.0% the core would be 75,760 um2, or 636 um at the depth of 119 um that the neighbours set. The difference of 0.3 points is inside the spread between runs, so the core stays 632.0 x 119.1 um (5.3:1) in a die of 636.1 x 123.4 um. Hold and repair buffers added behind the clock tree raise the routed utilization to about 48.7% (run route-02).

@@ -32,10 +32,12 @@ module d2d_llr #(
   output logic [543:0] adp0_tx_lanes,
   output logic         adp0_tx_first,
   output logic         adp0_tx_replay,
+  output logic [7:0]   adp0_tx_seq,
   input  logic         adp0_rx_valid,
   output logic         adp0_rx_ready,
   input  logic [511:0] adp0_rx_data,
   input  logic [7:0]   adp0_rx_seq,
+  input  logic         adp0_rx_first,
   input  logic         adp0_ack_valid,
   input  logic [7:0]   adp0_ack_seq,
   input  logic         adp0_retry_valid,
@@ -48,6 +50,7 @@ module d2d_llr #(
   output logic         adp0_phy_half,
   input  logic         adp0_phy_done,
   input  logic         adp0_phy_ok,
+  input  logic         adp0_phy_far_init,
 
   // Adapter, link 1
   output logic         adp1_tx_valid,
@@ -55,10 +58,12 @@ module d2d_llr #(
   output logic [543:0] adp1_tx_lanes,
   output logic         adp1_tx_first,
   output logic         adp1_tx_replay,
+  output logic [7:0]   adp1_tx_seq,
   input  logic         adp1_rx_valid,
   output logic         adp1_rx_ready,
   input  logic [511:0] adp1_rx_data,
   input  logic [7:0]   adp1_rx_seq,
+  input  logic         adp1_rx_first,
   input  logic         adp1_ack_valid,
   input  logic [7:0]   adp1_ack_seq,
   input  logic         adp1_retry_valid,
@@ -71,6 +76,7 @@ module d2d_llr #(
   output logic         adp1_phy_half,
   input  logic         adp1_phy_done,
   input  logic         adp1_phy_ok,
+  input  logic         adp1_phy_far_init,
 
   // Registers
   input  logic         apb_pclk,
@@ -186,6 +192,10 @@ module d2d_llr #(
   logic [1:0]       link_stop;
   logic [1:0]       link_replay;
   logic [1:0]       link_init;
+  logic [1:0]       link_draining;
+  logic [1:0]       link_settled;
+  logic [1:0]       link_initializing;
+  logic [1:0]       credit_start;
   logic [1:0]       steer_half;
   logic [1:0]       steer_upper;
   logic [1:0][67:0] steer_failed;
@@ -202,37 +212,42 @@ module d2d_llr #(
   logic [1:0]       ev_poison;
 
   llr_loss_handler u_loss (
-    .clk             (clk),
-    .rst             (rst_shared),
-    .scan_en         (scan_en),
-    .adp_err_valid   ({adp1_err_valid, adp0_err_valid}),
-    .adp_err_code    ({adp1_err_code, adp0_err_code}),
-    .adp_err_lanes   ({adp1_err_lanes, adp0_err_lanes}),
-    .adp_phy_req     ({adp1_phy_req, adp0_phy_req}),
-    .adp_phy_kind    ({adp1_phy_kind, adp0_phy_kind}),
-    .adp_phy_half    ({adp1_phy_half, adp0_phy_half}),
-    .adp_phy_done    ({adp1_phy_done, adp0_phy_done}),
-    .adp_phy_ok      ({adp1_phy_ok, adp0_phy_ok}),
-    .drain_cycles    (drain_cycles),
-    .retrain_timeout (retrain_timeout),
-    .link_enable     (link_enable),
-    .link_revive     (link_revive),
-    .link_state      (link_state),
-    .error_code      (error_code),
-    .ev_error        (ev_error),
-    .ev_retrain      (ev_retrain),
-    .ev_down         (ev_down),
-    .ev_retrain_ok   (ev_retrain_ok),
-    .ev_init_ok      (ev_init_ok),
-    .ot_walk_busy    (ot_walk_busy),
-    .link_up         (link_up),
-    .link_down       (link_down),
-    .link_stop       (link_stop),
-    .link_replay     (link_replay),
-    .link_init       (link_init),
-    .steer_half      (steer_half),
-    .steer_upper     (steer_upper),
-    .steer_failed    (steer_failed)
+    .clk              (clk),
+    .rst              (rst_shared),
+    .scan_en          (scan_en),
+    .adp_err_valid    ({adp1_err_valid, adp0_err_valid}),
+    .adp_err_code     ({adp1_err_code, adp0_err_code}),
+    .adp_err_lanes    ({adp1_err_lanes, adp0_err_lanes}),
+    .adp_phy_req      ({adp1_phy_req, adp0_phy_req}),
+    .adp_phy_kind     ({adp1_phy_kind, adp0_phy_kind}),
+    .adp_phy_half     ({adp1_phy_half, adp0_phy_half}),
+    .adp_phy_done     ({adp1_phy_done, adp0_phy_done}),
+    .adp_phy_ok       ({adp1_phy_ok, adp0_phy_ok}),
+    .adp_phy_far_init ({adp1_phy_far_init, adp0_phy_far_init}),
+    .drain_cycles     (drain_cycles),
+    .retrain_timeout  (retrain_timeout),
+    .link_enable      (link_enable),
+    .link_revive      (link_revive),
+    .link_state       (link_state),
+    .error_code       (error_code),
+    .ev_error         (ev_error),
+    .ev_retrain       (ev_retrain),
+    .ev_down          (ev_down),
+    .ev_retrain_ok    (ev_retrain_ok),
+    .ev_init_ok       (ev_init_ok),
+    .ot_walk_busy     (ot_walk_busy),
+    .link_up          (link_up),
+    .link_down        (link_down),
+    .link_stop        (link_stop),
+    .link_replay      (link_replay),
+    .link_init        (link_init),
+    .link_draining    (link_draining),
+    .link_settled     (link_settled),
+    .link_initializing (link_initializing),
+    .credit_start     (credit_start),
+    .steer_half       (steer_half),
+    .steer_upper      (steer_upper),
+    .steer_failed     (steer_failed)
   );
 
   llr_regs #(
@@ -270,6 +285,7 @@ module d2d_llr #(
     .tx_oldest_seq    (tx_oldest_seq),
     .rx_expected_seq  (rx_expected_seq),
     .ot_walk_busy     (ot_walk_busy),
+    .link_draining    (link_draining),
     .irq              (irq)
   );
 
@@ -285,6 +301,10 @@ module d2d_llr #(
     .link_stop       (link_stop[0]),
     .link_replay     (link_replay[0]),
     .link_init       (link_init[0]),
+    .link_draining   (link_draining[0]),
+    .link_settled    (link_settled[0]),
+    .link_initializing (link_initializing[0]),
+    .credit_start    (credit_start[0]),
     .steer_half      (steer_half[0]),
     .steer_upper     (steer_upper[0]),
     .steer_failed    (steer_failed[0]),
@@ -301,10 +321,12 @@ module d2d_llr #(
     .adp_tx_lanes    (adp0_tx_lanes),
     .adp_tx_first    (adp0_tx_first),
     .adp_tx_replay   (adp0_tx_replay),
+    .adp_tx_seq      (adp0_tx_seq),
     .adp_rx_valid    (adp0_rx_valid),
     .adp_rx_ready    (adp0_rx_ready),
     .adp_rx_data     (adp0_rx_data),
     .adp_rx_seq      (adp0_rx_seq),
+    .adp_rx_first    (adp0_rx_first),
     .adp_ack_valid   (adp0_ack_valid),
     .adp_ack_seq     (adp0_ack_seq),
     .adp_retry_valid (adp0_retry_valid),
@@ -332,6 +354,10 @@ module d2d_llr #(
     .link_stop       (link_stop[1]),
     .link_replay     (link_replay[1]),
     .link_init       (link_init[1]),
+    .link_draining   (link_draining[1]),
+    .link_settled    (link_settled[1]),
+    .link_initializing (link_initializing[1]),
+    .credit_start    (credit_start[1]),
     .steer_half      (steer_half[1]),
     .steer_upper     (steer_upper[1]),
     .steer_failed    (steer_failed[1]),
@@ -348,10 +374,12 @@ module d2d_llr #(
     .adp_tx_lanes    (adp1_tx_lanes),
     .adp_tx_first    (adp1_tx_first),
     .adp_tx_replay   (adp1_tx_replay),
+    .adp_tx_seq      (adp1_tx_seq),
     .adp_rx_valid    (adp1_rx_valid),
     .adp_rx_ready    (adp1_rx_ready),
     .adp_rx_data     (adp1_rx_data),
     .adp_rx_seq      (adp1_rx_seq),
+    .adp_rx_first    (adp1_rx_first),
     .adp_ack_valid   (adp1_ack_valid),
     .adp_ack_seq     (adp1_ack_seq),
     .adp_retry_valid (adp1_retry_valid),

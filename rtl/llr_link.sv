@@ -13,6 +13,10 @@ module llr_link #(
   input  logic         link_stop,
   input  logic         link_replay,
   input  logic         link_init,
+  input  logic         link_draining,
+  input  logic         link_settled,
+  input  logic         link_initializing,
+  input  logic         credit_start,
   input  logic         steer_half,
   input  logic         steer_upper,
   input  logic [67:0]  steer_failed,
@@ -33,10 +37,12 @@ module llr_link #(
   output logic [543:0] adp_tx_lanes,
   output logic         adp_tx_first,
   output logic         adp_tx_replay,
+  output logic [7:0]   adp_tx_seq,
   input  logic         adp_rx_valid,
   output logic         adp_rx_ready,
   input  logic [511:0] adp_rx_data,
   input  logic [7:0]   adp_rx_seq,
+  input  logic         adp_rx_first,
   input  logic         adp_ack_valid,
   input  logic [7:0]   adp_ack_seq,
   input  logic         adp_retry_valid,
@@ -77,7 +83,7 @@ module llr_link #(
   logic         beat_first;
   logic         beat_last;
   logic         beat_replay;
-  logic [6:0]   beat_seq;
+  logic [7:0]   beat_seq;
   logic         flush;
   logic         sent_valid;
   logic [6:0]   sent_seq;
@@ -87,6 +93,7 @@ module llr_link #(
   logic         rx_buffer_ready;
   logic [511:0] rx_buffer_data;
   logic [1:0]   rx_buffer_beat;
+  logic         frame_error;
 
   // Outstanding table to mesh output
   logic         deliver_valid;
@@ -106,6 +113,7 @@ module llr_link #(
     .link_stop         (link_stop),
     .link_replay       (link_replay),
     .link_init         (link_init),
+    .link_settled      (link_settled),
     .steer_half        (steer_half),
     .mesh_tx_valid     (mesh_tx_valid),
     .mesh_tx_ready     (mesh_tx_ready),
@@ -136,6 +144,7 @@ module llr_link #(
     .flush             (flush),
     .sent_valid        (sent_valid),
     .sent_seq          (sent_seq),
+    .frame_error       (frame_error),
     .tx_next_seq       (tx_next_seq),
     .tx_oldest_seq     (tx_oldest_seq),
     .ev_retry          (ev_retry),
@@ -175,7 +184,8 @@ module llr_link #(
     .adp_tx_ready  (adp_tx_ready),
     .adp_tx_lanes  (adp_tx_lanes),
     .adp_tx_first  (adp_tx_first),
-    .adp_tx_replay (adp_tx_replay)
+    .adp_tx_replay (adp_tx_replay),
+    .adp_tx_seq    (adp_tx_seq)
   );
 
   llr_rx_buffer u_rx (
@@ -185,16 +195,19 @@ module llr_link #(
     .link_up         (link_up),
     .link_stop       (link_stop),
     .link_init       (link_init),
+    .link_initializing (link_initializing),
     .adp_rx_valid    (adp_rx_valid),
     .adp_rx_ready    (adp_rx_ready),
     .adp_rx_data     (adp_rx_data),
     .adp_rx_seq      (adp_rx_seq),
+    .adp_rx_first    (adp_rx_first),
     .buffer_valid    (rx_buffer_valid),
     .buffer_ready    (rx_buffer_ready),
     .buffer_data     (rx_buffer_data),
     .buffer_beat     (rx_buffer_beat),
     .rx_expected_seq (rx_expected_seq),
-    .ev_drop         (ev_drop)
+    .ev_drop         (ev_drop),
+    .ev_frame        (frame_error)
   );
 
   llr_outstanding #(
@@ -204,7 +217,8 @@ module llr_link #(
     .rst             (rst),
     .scan_en         (scan_en),
     .link_down       (link_down),
-    .link_init       (link_init),
+    .link_draining   (link_draining),
+    .credit_start    (credit_start),
     .ot_free_entry   (ot_free_entry),
     .ot_free_gen     (ot_free_gen),
     .ot_alloc        (ot_alloc),

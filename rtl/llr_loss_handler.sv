@@ -13,6 +13,7 @@ module llr_loss_handler (
   output logic [1:0]       adp_phy_half,
   input  logic [1:0]       adp_phy_done,
   input  logic [1:0]       adp_phy_ok,
+  input  logic [1:0]       adp_phy_far_init,
 
   input  logic [15:0]      drain_cycles,
   input  logic [19:0]      retrain_timeout,
@@ -32,6 +33,10 @@ module llr_loss_handler (
   output logic [1:0]       link_stop,
   output logic [1:0]       link_replay,
   output logic [1:0]       link_init,
+  output logic [1:0]       link_initializing,
+  output logic [1:0]       link_draining,
+  output logic [1:0]       link_settled,
+  output logic [1:0]       credit_start,
   output logic [1:0]       steer_half,
   output logic [1:0]       steer_upper,
   output logic [1:0][67:0] steer_failed
@@ -55,20 +60,20 @@ module llr_loss_handler (
   localparam logic [19:0] SETTLE_CYCLES = 20'd3;
 
   logic                   started;
-  logic [15:0]            drain_count;
-  logic                   drain_reached;
-  logic                   drain_done;
-  logic                   drain_end;
 
   logic [1:0]             error_valid;
   logic [1:0][67:0]       error_lanes;
   logic [1:0]             phy_done;
   logic [1:0]             phy_ok;
+  logic [1:0]             far_request;
 
   logic [1:0][1:0]        phase;
   logic [1:0]             request_live;
   logic [1:0][1:0]        down_history;
   logic [1:0][19:0]       timer;
+  logic [1:0][15:0]       drain_count;
+  logic [1:0]             drained;
+  logic [1:0]             far_pending;
   logic [1:0][3:0][4:0]   group_count;
   logic [1:0][6:0]        failed_total;
   logic [1:0]             few_failed;
@@ -86,7 +91,13 @@ module llr_loss_handler (
   logic [1:0]             request_start;
   logic [1:0]             settle_start;
   logic [1:0]             settle_end;
+  logic [1:0]             init_up;
+  logic [1:0]             drain_start;
+  logic [1:0]             drain_over;
+  logic [1:0]             far_event;
+  logic [1:0]             far_down;
   logic [1:0]             lost;
+  logic [1:0]             down_start;
 
   function automatic logic [4:0] count_ones(input logic [16:0] bits);
     count_ones = '0;
@@ -104,33 +115,26 @@ module llr_loss_handler (
     error_lanes <= adp_err_lanes;
     phy_done <= adp_phy_done;
     phy_ok <= adp_phy_ok;
+    far_request <= adp_phy_far_init;
   end
 
-  // Hold the links down for the drain interval
+  // Mark the first cycle after a core reset
   always_ff @(posedge clk) begin
     if (rst) begin
       started <= 1'b0;
-      drain_count <= '0;
-      drain_reached <= 1'b0;
-      drain_done <= 1'b0;
     end else begin
       started <= 1'b1;
-      if (!drain_reached && !drain_done) begin
-        drain_count <= drain_count + 16'd1;
-      end
-      drain_reached <= drain_count >= drain_cycles;
-      drain_done <= drain_done || drain_reached;
     end
   end
-
-  assign drain_end = drain_reached && !drain_done;
 
   for (genvar link = 0; link < 2; link++) begin : g_link
 
     // Stop the link in the cycle of the registered report
     // link_stop is not registered again, so a retry registered at the link's own pin in the same cycle loses to it.
+    // A far-end request in the same cycle wins, and the report is only counted.
     assign ev_error[link] = error_valid[link] && started;
-    assign link_stop[link] = ev_error[link] && link_up[link];
+    assign far_event[link] = far_request[link] && started;
+    assign link_stop[link] = ev_error[link] && link_up[link] && !far_event[link];
     assign ev_retrain[link] = link_stop[link];
 
     // Decode the steps of the link
@@ -139,16 +143,25 @@ module llr_loss_handler (
     assign deciding[link] = retraining[link] && phase[link] == PHASE_DECIDE;
     assign done_taken[link] = phy_done[link] && request_live[link] && adp_phy_req[link];
     assign timed_out[link] = adp_phy_req[link] && !done_taken[link] && timer[link] == '0;
-    assign revive_taken[link] = link_revive[link] && down_history[link][1] && !ot_walk_busy[link] && drain_done;
-    assign init_start[link] = link_down[link] && ((drain_end && link_enable[link]) || revive_taken[link]);
+    assign revive_taken[link] = (link_revive[link] || far_pending[link]) && down_history[link][1] && !ot_walk_busy[link];
+    assign init_start[link] = link_down[link] && ((!started && link_enable[link]) || revive_taken[link]);
     assign repair_start[link] = deciding[link] && few_failed[link];
     assign degrade_start[link] = deciding[link] && !few_failed[link] && (lower_clean[link] || upper_clean[link]);
     assign request_start[link] = init_start[link] || repair_start[link] || degrade_start[link];
     assign settle_start[link] = done_taken[link] && phy_ok[link];
     assign settle_end[link] = retraining[link] && phase[link] == PHASE_SETTLE && timer[link] == '0;
+    assign init_up[link] = settle_end[link] && link_state[link] == STATE_INIT;
     assign lost[link] = (deciding[link] && !few_failed[link] && !lower_clean[link] && !upper_clean[link])
                       || (done_taken[link] && !phy_ok[link])
                       || timed_out[link];
+
+    // Take the link down for a far-end request, after any retrain has been answered
+    // far_pending is clear in INIT, so a settle that ends with it set ends a retrain.
+    assign far_down[link] = (far_event[link] && link_up[link]) || (far_pending[link] && settle_end[link]);
+    assign down_start[link] = lost[link] || far_down[link];
+
+    // Show an initialization in progress
+    assign link_initializing[link] = link_state[link] == STATE_INIT;
 
     // Report a new loss once
     assign ev_down[link] = link_down[link] && !down_history[link][0];
@@ -165,8 +178,8 @@ module llr_loss_handler (
         link_init[link] <= 1'b0;
         link_replay[link] <= 1'b0;
       end else begin
-        link_init[link] <= settle_end[link] && link_state[link] == STATE_INIT;
-        link_replay[link] <= settle_end[link] && link_state[link] != STATE_INIT;
+        link_init[link] <= init_up[link];
+        link_replay[link] <= settle_end[link] && link_state[link] != STATE_INIT && !far_pending[link];
 
         if (init_start[link]) begin
           link_state[link] <= STATE_INIT;
@@ -205,10 +218,60 @@ module llr_loss_handler (
           endcase
         end
 
-        if (lost[link]) begin
+        if (down_start[link]) begin
           link_state[link] <= STATE_DOWN;
+          link_up[link] <= 1'b0;
           link_down[link] <= 1'b1;
         end
+      end
+    end
+
+    // Hold a far-end request until the link can be initialized
+    // A down link takes it only while enabled, and one taken together with a revive makes one initialization.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        far_pending[link] <= 1'b0;
+      end else if (init_start[link]) begin
+        far_pending[link] <= 1'b0;
+      end else if (far_event[link] && (link_down[link] ? link_enable[link] : link_state[link] != STATE_INIT)) begin
+        far_pending[link] <= 1'b1;
+      end
+    end
+
+    // Drain after the first successful initialization
+    // The interval ends early when the link goes down, and then runs again after the next initialization.
+    assign drain_start[link] = init_up[link] && !drained[link] && drain_cycles != '0;
+    assign drain_over[link] = link_draining[link] && drain_count[link] >= drain_cycles;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        link_draining[link] <= 1'b0;
+        drained[link] <= 1'b0;
+      end else begin
+        link_draining[link] <= drain_start[link] || (link_draining[link] && !drain_over[link] && !down_start[link]);
+        drained[link] <= drained[link] || drain_over[link] || (init_up[link] && !drain_start[link]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (drain_start[link]) begin
+        drain_count[link] <= 16'd1;
+      end else if (link_draining[link]) begin
+        drain_count[link] <= drain_count[link] + 16'd1;
+      end
+    end
+
+    // Poison requests until the drain after the first initialization is over
+    // A request taken during that initialization would be sent in the drain, and its completion dropped.
+    assign link_settled[link] = drained[link];
+
+    // Release the credits at the end of the first initialization or of its drain
+    // The table takes only the first pulse after a core reset. Until then a loss can only end a first initialization or a drain.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        credit_start[link] <= 1'b0;
+      end else begin
+        credit_start[link] <= down_start[link] || drain_over[link] || (init_up[link] && !drain_start[link]);
       end
     end
 

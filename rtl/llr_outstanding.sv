@@ -8,7 +8,8 @@ module llr_outstanding #(
   input  logic         scan_en,
 
   input  logic         link_down,
-  input  logic         link_init,
+  input  logic         link_draining,
+  input  logic         credit_start,
 
   output logic [6:0]   ot_free_entry,
   output logic [1:0]   ot_free_gen,
@@ -121,7 +122,8 @@ module llr_outstanding #(
     end
   end
 
-  assign hit = lookup_valid && lookup_gen == head_gen;
+  // Match nothing while the link drains
+  assign hit = lookup_valid && lookup_gen == head_gen && !link_draining;
 
   // Decide each flit as its head leaves the receive buffer
   // The entry is freed at the edge of its lookup, to leave no window in which the walk could free it too.
@@ -286,7 +288,7 @@ module llr_outstanding #(
 
   assign ot_walk_busy = walk_busy || walk_start;
 
-  // Send poisoned completions from the walk, or at once for a request on a down link
+  // Send poisoned completions from the walk, or at once for a request on a down or draining link
   // New requests are taken only after the walk has finished, which keeps the register to one source at a time.
   assign poison_ready = !poisoned_valid && !walk_busy;
   assign poison_accept = poison_valid && poison_ready;
@@ -373,7 +375,7 @@ module llr_outstanding #(
 
   // Return credits, one per cycle
   assign credits_added = 7'(completion_free) + 7'(walk_read) + 7'(poison_accept)
-                         + (link_init && !credits_granted ? 7'(OT_ENTRIES) : 7'd0);
+                         + (credit_start && !credits_granted ? 7'(OT_ENTRIES) : 7'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -381,7 +383,7 @@ module llr_outstanding #(
       credits_owed <= '0;
       mesh_tx_credit <= 1'b0;
     end else begin
-      if (link_init) begin
+      if (credit_start) begin
         credits_granted <= 1'b1;
       end
       credits_owed <= credits_owed + credits_added - 7'(credits_owed != 7'd0);

@@ -38,12 +38,13 @@ module llr_regs #(
   input  logic [1:0][7:0]  tx_oldest_seq,
   input  logic [1:0][7:0]  rx_expected_seq,
   input  logic [1:0]       ot_walk_busy,
+  input  logic [1:0]       link_draining,
 
   output logic             irq
 );
 
   localparam logic [23:0] ID_CODE = 24'h4C4C52;
-  localparam logic [15:0] DRAIN_RESET = 16'd256;
+  localparam logic [15:0] DRAIN_RESET = 16'd4096;
   localparam logic [19:0] TIMEOUT_RESET = 20'd4096;
   localparam int COUNTERS = 7;
 
@@ -115,7 +116,8 @@ module llr_regs #(
         6'h01: read_value = {rx_expected_seq[link_select],
                              tx_oldest_seq[link_select],
                              tx_next_seq[link_select],
-                             2'b0,
+                             1'b0,
+                             link_draining[link_select],
                              ot_walk_busy[link_select],
                              steer_upper[link_select],
                              steer_half[link_select],

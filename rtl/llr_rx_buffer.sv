@@ -8,11 +8,13 @@ module llr_rx_buffer (
   input  logic         link_up,
   input  logic         link_stop,
   input  logic         link_init,
+  input  logic         link_initializing,
 
   input  logic         adp_rx_valid,
   output logic         adp_rx_ready,
   input  logic [511:0] adp_rx_data,
   input  logic [7:0]   adp_rx_seq,
+  input  logic         adp_rx_first,
 
   output logic         buffer_valid,
   input  logic         buffer_ready,
@@ -20,7 +22,8 @@ module llr_rx_buffer (
   output logic [1:0]   buffer_beat,
 
   output logic [7:0]   rx_expected_seq,
-  output logic         ev_drop
+  output logic         ev_drop,
+  output logic         ev_frame
 );
 
   localparam int GROUPS = 8;
@@ -29,13 +32,15 @@ module llr_rx_buffer (
   logic         input_ready;
   logic [511:0] input_data;
   logic [7:0]   input_seq;
+  logic         input_first;
   logic         input_beat;
 
   logic [7:0]   expected;
   logic [7:0]   expected_next;
   logic [5:0]   write_flit;
   logic [1:0]   write_beat;
-  logic         stop_delayed;
+  logic         framed;
+  logic [1:0]   beat_index;
   logic         match;
   logic         write_enable;
   logic         flit_done;
@@ -60,6 +65,7 @@ module llr_rx_buffer (
     input_valid <= adp_rx_valid;
     input_data <= adp_rx_data;
     input_seq <= adp_rx_seq;
+    input_first <= adp_rx_first;
   end
 
   // Remember the ready that the adapter saw with the beat
@@ -73,26 +79,30 @@ module llr_rx_buffer (
 
   assign input_beat = input_valid && input_ready;
 
+  // Frame the beats by their first flag
+  // A first beat restarts the flit in progress, whose beats are then overwritten. A later beat with no flit in progress is dropped.
+  assign framed = input_beat && (input_first || write_beat != 2'd0);
+  assign beat_index = input_first ? 2'd0 : write_beat;
+
   // Compare with the expected sequence number
   assign match = input_seq == expected;
-  assign write_enable = input_beat && match;
-  assign flit_done = write_enable && write_beat == 2'd3;
+  assign write_enable = framed && match;
+  assign flit_done = write_enable && beat_index == 2'd3;
 
   // Track the flit being written
   // The next expected number is kept ready in its own register, so that the compare alone sets the update.
-  // The rollback waits one cycle after link_stop, because a beat can still be transferred at the edge that samples it.
-  // That beat is written first, and a flit that it completes is kept.
+  // A partly received flit survives a retrain or a link loss, because the adapter finishes it.
   always_ff @(posedge clk) begin
     if (rst) begin
       expected <= '0;
       expected_next <= 8'd1;
       write_flit <= '0;
       write_beat <= '0;
-      stop_delayed <= 1'b0;
       ev_drop <= 1'b0;
+      ev_frame <= 1'b0;
     end else begin
-      stop_delayed <= link_stop;
-      ev_drop <= input_beat && write_beat == 2'd0 && !match;
+      ev_drop <= input_beat && input_first && !match;
+      ev_frame <= input_beat && (input_first == (write_beat != 2'd0));
       if (link_init) begin
         expected <= '0;
         expected_next <= 8'd1;
@@ -103,10 +113,8 @@ module llr_rx_buffer (
           expected_next <= expected_next + 8'd1;
           write_flit <= write_flit + 6'd1;
         end
-        if (stop_delayed) begin
-          write_beat <= '0;
-        end else if (input_beat) begin
-          write_beat <= write_beat + 2'd1;
+        if (framed) begin
+          write_beat <= beat_index + 2'd1;
         end
       end
     end
@@ -116,18 +124,20 @@ module llr_rx_buffer (
 
   // Hold ready low while three more beats would not fit
   // The beat in the input register, the one under the current ready and the one under the next all need a slot.
+  // While the link is not up, ready stays high only for the rest of a started flit, which the adapter finishes.
+  // An initialization discards that flit, so ready stays low through it until the link is up.
   assign used_beats = {write_flit, write_beat} - capture_pointer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       adp_rx_ready <= 1'b0;
     end else begin
-      adp_rx_ready <= link_up && !link_stop && used_beats <= 8'd125;
+      adp_rx_ready <= (link_up && !link_stop || (write_beat != 2'd0 || framed && !input_first) && !link_initializing) && used_beats <= 8'd125;
     end
   end
 
   // Read whole flits, yielding the bank to a write
-  assign read_issue = issue_pointer[7:2] != write_flit && !(write_enable && write_beat[0] == issue_pointer[0]);
+  assign read_issue = issue_pointer[7:2] != write_flit && !(write_enable && beat_index[0] == issue_pointer[0]);
 
   // Capture the read data or read the beat again
   // A read is issued before it is known that the read register will be free, and a beat that finds the register
@@ -157,9 +167,9 @@ module llr_rx_buffer (
 
   // Split the beats over two banks, odd beats in bank 1
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    assign bank_write[bank] = write_enable && write_beat[0] == 1'(bank);
+    assign bank_write[bank] = write_enable && beat_index[0] == 1'(bank);
     assign bank_read[bank] = read_issue && issue_pointer[0] == 1'(bank);
-    assign bank_address[bank] = bank_write[bank] ? {write_flit[4:0], write_beat[1]} : issue_pointer[6:1];
+    assign bank_address[bank] = bank_write[bank] ? {write_flit[4:0], beat_index[1]} : issue_pointer[6:1];
 
     for (genvar half = 0; half < 2; half++) begin : g_half
       llr_sram_64x256 u_sram (

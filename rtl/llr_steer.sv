@@ -19,7 +19,7 @@ module llr_steer (
   input  logic         beat_first,
   input  logic         beat_last,
   input  logic         beat_replay,
-  input  logic [6:0]   beat_seq,
+  input  logic [7:0]   beat_seq,
   output logic         sent_valid,
   output logic [6:0]   sent_seq,
 
@@ -28,7 +28,8 @@ module llr_steer (
   input  logic         adp_tx_ready,
   output logic [543:0] adp_tx_lanes,
   output logic         adp_tx_first,
-  output logic         adp_tx_replay
+  output logic         adp_tx_replay,
+  output logic [7:0]   adp_tx_seq
 );
 
   localparam int LANES = 68;
@@ -201,13 +202,13 @@ module llr_steer (
   logic         out_first;
   logic         out_replay;
   logic         out_done;
-  logic [6:0]   out_seq;
+  logic [7:0]   out_seq;
   logic [543:0] out_lanes;
   logic         skid_valid;
   logic         skid_first;
   logic         skid_replay;
   logic         skid_done;
-  logic [6:0]   skid_seq;
+  logic [7:0]   skid_seq;
   logic [543:0] skid_lanes;
 
   assign take = beat_valid & ~skid_valid;
@@ -251,7 +252,7 @@ module llr_steer (
   end
 
   always_ff @(posedge clk) begin
-    sent_seq <= out_seq;
+    sent_seq <= out_seq[6:0];
     if (out_load) begin
       out_done <= skid_valid ? skid_done : xfer_done;
       out_seq <= skid_valid ? skid_seq : beat_seq;
@@ -293,5 +294,6 @@ module llr_steer (
   assign adp_tx_lanes = out_lanes;
   assign adp_tx_first = out_first;
   assign adp_tx_replay = out_replay;
+  assign adp_tx_seq = out_seq;
 
 endmodule

@@ -11,6 +11,7 @@ module llr_tx_path (
   input  logic         link_stop,
   input  logic         link_replay,
   input  logic         link_init,
+  input  logic         link_settled,
   input  logic         steer_half,
 
   // Mesh transmit
@@ -47,12 +48,13 @@ module llr_tx_path (
   output logic         beat_first,
   output logic         beat_last,
   output logic         beat_replay,
-  output logic [6:0]   beat_seq,
+  output logic [7:0]   beat_seq,
   output logic         flush,
   input  logic         sent_valid,
   input  logic [6:0]   sent_seq,
 
   // Status and events
+  input  logic         frame_error,
   output logic [7:0]   tx_next_seq,
   output logic [7:0]   tx_oldest_seq,
   output logic         ev_retry,
@@ -101,16 +103,16 @@ module llr_tx_path (
   logic         replay_busy;
 
   logic         fetch_valid;
-  logic [8:0]   fetch_pos;
+  logic [9:0]   fetch_pos;
   logic         read_issued;
   logic         return_valid;
-  logic [8:0]   return_pos;
+  logic [9:0]   return_pos;
   logic         hold_valid;
-  logic [8:0]   hold_pos;
+  logic [9:0]   hold_pos;
   logic [511:0] hold_data;
   logic         hold_load;
   logic         head_replay_valid;
-  logic [8:0]   head_replay_pos;
+  logic [9:0]   head_replay_pos;
   logic [511:0] head_replay_data;
   logic [1:0]   replay_count;
   logic         replay_take;
@@ -124,7 +126,7 @@ module llr_tx_path (
   logic         sel_first;
   logic         sel_last;
   logic         sel_replay;
-  logic [6:0]   sel_seq;
+  logic [7:0]   sel_seq;
 
   logic         ack_valid;
   logic [7:0]   ack_seq;
@@ -164,8 +166,8 @@ module llr_tx_path (
   assign head_data = in_skid_valid ? in_skid_data : in_data;
   assign head_first = in_beat == 2'd0;
   assign head_request = head_first & (head_data[1:0] == KIND_REQUEST);
-  assign head_drop = link_down | (~head_first & drop_flit);
-  assign head_poison = link_down & head_request;
+  assign head_poison = (link_down | ~link_settled) & head_request;
+  assign head_drop = link_down | head_poison | (~head_first & drop_flit);
   assign pop = head_valid & ~poison_valid & (head_drop | ~dec_valid | sel_new);
 
   assign in_valid = in_sampled_valid & ~in_used;
@@ -200,7 +202,7 @@ module llr_tx_path (
       if (link_down) begin
         drop_flit <= 1'b1;
       end else if (pop && head_first) begin
-        drop_flit <= 1'b0;
+        drop_flit <= head_poison;
       end
     end
   end
@@ -234,7 +236,7 @@ module llr_tx_path (
     in_skid_data <= in_data;
   end
 
-  // Poison requests on a down link
+  // Poison requests on a down link, or before the first drain is over
   logic poison_clk;
 
   always_ff @(posedge clk) begin
@@ -379,9 +381,9 @@ module llr_tx_path (
       read_pos <= read_pos + 10'd1;
     end
     if (start_replay) begin
-      fetch_pos <= start_pos[8:0];
+      fetch_pos <= start_pos;
     end else if (fetch_issue) begin
-      fetch_pos <= read_pos[8:0];
+      fetch_pos <= read_pos;
     end
     if (read_issued) begin
       return_pos <= fetch_pos;
@@ -420,12 +422,12 @@ module llr_tx_path (
       sel_first <= head_replay_pos[1:0] == 2'd0;
       sel_last <= head_replay_pos[1:0] == 2'd3;
       sel_replay <= 1'b1;
-      sel_seq <= head_replay_pos[8:2];
+      sel_seq <= head_replay_pos[9:2];
     end else if (sel_new) begin
       sel_first <= write_pos[1:0] == 2'd0;
       sel_last <= write_pos[1:0] == 2'd3;
       sel_replay <= 1'b0;
-      sel_seq <= write_pos[8:2];
+      sel_seq <= write_pos[9:2];
     end
   end
 
@@ -531,10 +533,10 @@ module llr_tx_path (
   assign tx_oldest_seq = oldest_seq;
 
   // Count events
-  // An acknowledge and a retry can both be ignored in one cycle, so the second event waits in a small backlog.
+  // An acknowledge, a retry and a received beat can all be refused in one cycle, so the later events wait in a small backlog.
   logic ack_bad_late;
 
-  assign protocol_total = {1'b0, protocol_backlog} + {2'b00, ack_bad_late} + {2'b00, retry_bad};
+  assign protocol_total = {1'b0, protocol_backlog} + {2'b00, ack_bad_late} + {2'b00, retry_bad} + {2'b00, frame_error};
 
   always_ff @(posedge clk) begin
     if (rst) begin
