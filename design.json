@@ -41,7 +41,13 @@
       "+test=apb_reset",
       "+test=full",
       "+test=registers",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=credit_init_fail",
+      "+test=replay_late_ack",
+      "+test=rx_partial_loss",
+      "+test=rx_framing",
+      "+test=far_init",
+      "+test=drain"
     ]
   },
   "spec": "doc/interface.rst",

@@ -26,6 +26,7 @@ module d2d_llr_tb;
 
   // Link states and PHY answers
   localparam int ST_DOWN    = 0;
+  localparam int ST_INIT    = 1;
   localparam int ST_UP      = 2;
 
   localparam int PHY_FAIL   = 0;
@@ -68,10 +69,12 @@ module d2d_llr_tb;
   logic [543:0]        adp_tx_lanes  [2];
   logic                adp_tx_first  [2];
   logic                adp_tx_replay [2];
+  logic [7:0]          adp_tx_seq    [2];
   logic                adp_rx_valid  [2];
   logic                adp_rx_ready  [2];
   logic [511:0]        adp_rx_data   [2];
   logic [7:0]          adp_rx_seq    [2];
+  logic                adp_rx_first  [2];
   logic                adp_ack_valid [2];
   logic [7:0]          adp_ack_seq   [2];
   logic                adp_retry_valid[2];
@@ -84,6 +87,7 @@ module d2d_llr_tb;
   logic                adp_phy_half  [2];
   logic                adp_phy_done  [2];
   logic                adp_phy_ok    [2];
+  logic                adp_phy_far_init[2];
 
   logic                apb_psel = 0;
   logic                apb_penable = 0;
@@ -107,28 +111,28 @@ module d2d_llr_tb;
     .mesh0_rx_valid(mesh_rx_valid[0]), .mesh0_rx_ready(mesh_rx_ready[0]),
     .mesh0_rx_data(mesh_rx_data[0]), .mesh0_rx_poison(mesh_rx_poison[0]),
     .adp0_tx_valid(adp_tx_valid[0]), .adp0_tx_ready(adp_tx_ready[0]), .adp0_tx_lanes(adp_tx_lanes[0]),
-    .adp0_tx_first(adp_tx_first[0]), .adp0_tx_replay(adp_tx_replay[0]),
+    .adp0_tx_first(adp_tx_first[0]), .adp0_tx_replay(adp_tx_replay[0]), .adp0_tx_seq(adp_tx_seq[0]),
     .adp0_rx_valid(adp_rx_valid[0]), .adp0_rx_ready(adp_rx_ready[0]),
-    .adp0_rx_data(adp_rx_data[0]), .adp0_rx_seq(adp_rx_seq[0]),
+    .adp0_rx_data(adp_rx_data[0]), .adp0_rx_seq(adp_rx_seq[0]), .adp0_rx_first(adp_rx_first[0]),
     .adp0_ack_valid(adp_ack_valid[0]), .adp0_ack_seq(adp_ack_seq[0]),
     .adp0_retry_valid(adp_retry_valid[0]), .adp0_retry_seq(adp_retry_seq[0]),
     .adp0_err_valid(adp_err_valid[0]), .adp0_err_code(adp_err_code[0]), .adp0_err_lanes(adp_err_lanes[0]),
     .adp0_phy_req(adp_phy_req[0]), .adp0_phy_kind(adp_phy_kind[0]), .adp0_phy_half(adp_phy_half[0]),
-    .adp0_phy_done(adp_phy_done[0]), .adp0_phy_ok(adp_phy_ok[0]),
+    .adp0_phy_done(adp_phy_done[0]), .adp0_phy_ok(adp_phy_ok[0]), .adp0_phy_far_init(adp_phy_far_init[0]),
 
     .mesh1_tx_valid(mesh_tx_valid[1]), .mesh1_tx_ready(mesh_tx_ready[1]),
     .mesh1_tx_data(mesh_tx_data[1]), .mesh1_tx_credit(mesh_tx_credit[1]),
     .mesh1_rx_valid(mesh_rx_valid[1]), .mesh1_rx_ready(mesh_rx_ready[1]),
     .mesh1_rx_data(mesh_rx_data[1]), .mesh1_rx_poison(mesh_rx_poison[1]),
     .adp1_tx_valid(adp_tx_valid[1]), .adp1_tx_ready(adp_tx_ready[1]), .adp1_tx_lanes(adp_tx_lanes[1]),
-    .adp1_tx_first(adp_tx_first[1]), .adp1_tx_replay(adp_tx_replay[1]),
+    .adp1_tx_first(adp_tx_first[1]), .adp1_tx_replay(adp_tx_replay[1]), .adp1_tx_seq(adp_tx_seq[1]),
     .adp1_rx_valid(adp_rx_valid[1]), .adp1_rx_ready(adp_rx_ready[1]),
-    .adp1_rx_data(adp_rx_data[1]), .adp1_rx_seq(adp_rx_seq[1]),
+    .adp1_rx_data(adp_rx_data[1]), .adp1_rx_seq(adp_rx_seq[1]), .adp1_rx_first(adp_rx_first[1]),
     .adp1_ack_valid(adp_ack_valid[1]), .adp1_ack_seq(adp_ack_seq[1]),
     .adp1_retry_valid(adp_retry_valid[1]), .adp1_retry_seq(adp_retry_seq[1]),
     .adp1_err_valid(adp_err_valid[1]), .adp1_err_code(adp_err_code[1]), .adp1_err_lanes(adp_err_lanes[1]),
     .adp1_phy_req(adp_phy_req[1]), .adp1_phy_kind(adp_phy_kind[1]), .adp1_phy_half(adp_phy_half[1]),
-    .adp1_phy_done(adp_phy_done[1]), .adp1_phy_ok(adp_phy_ok[1]),
+    .adp1_phy_done(adp_phy_done[1]), .adp1_phy_ok(adp_phy_ok[1]), .adp1_phy_far_init(adp_phy_far_init[1]),
 
     .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite),
     .apb_paddr(apb_paddr), .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata),
@@ -209,7 +213,10 @@ module d2d_llr_tb;
   bit          far_busy[2];
   flit_t       far_send_flit[2];
   logic [7:0]  far_send_seq[2];
+  int          far_send_number[2];
   int          far_send_beat[2];
+  bit          far_started_live[2];
+  bit          far_withdraw[2];
   bit          far_taken[2];
   flit_t       far_history[2][int];
   int          far_made[2];
@@ -242,6 +249,34 @@ module d2d_llr_tb;
   int          bad_retries[2];
   int          retry_per_mille[2];
   bit          stray_done[2];
+  int          late_ack_delay[2];
+  longint      late_ack_cycle[2];
+  int          late_acks[2];
+  bit          rx_cut_armed[2];
+  int          rx_cut_beats[2];
+  logic [67:0] rx_cut_lanes[2];
+  bit          far_pause[2];
+  flit_t       watch_flit[2];
+  bit          watch_armed[2];
+  bit          watch_seen[2];
+  longint      late_from[2];
+  bit          stale_header[2][logic [63:0]];
+  logic [2047:64] stale_payload[2][$];
+  int          stale_forwarded[2];
+  int          init_failures[2];
+  bit          far_init_now[2];
+  bit          far_init_with_error[2];
+  int          far_inits_fired[2];
+  bit          far_init_held[2];
+  bit          far_init_walk[2];
+  int          far_init_state[2];
+  int          stray_beats[2];
+  int          strays_taken[2];
+  bit          far_stray_offer[2];
+  int          frame_restarts[2];
+  int          frame_restart_beats[2];
+  bit          far_restart_pending[2];
+  int          restarts_taken[2];
 
   // PHY
   bit          phy_prev[2];
@@ -254,6 +289,7 @@ module d2d_llr_tb;
   int          phy_mode[2];
   longint      phy_due[2];
   phy_plan_t   phy_plan[2][$];
+  phy_plan_t   reset_plan[2][$];
   int          phy_delay_min[2];
   int          phy_delay_max[2];
   int          phy_expect_kind[2];
@@ -277,7 +313,7 @@ module d2d_llr_tb;
   logic [511:0] held_mesh_data[2];
   bit          held_mesh_poison[2];
   bit          held_adapter[2];
-  logic [545:0] held_adapter_bits[2];
+  logic [553:0] held_adapter_bits[2];
   longint      cut_at[2];
 
   // Throughput and buffer counters
@@ -296,6 +332,8 @@ module d2d_llr_tb;
   logic        next_far_valid[2];
   logic [511:0] next_far_data[2];
   logic [7:0]  next_far_seq[2];
+  logic        next_far_first[2];
+  logic        next_far_init[2];
   logic        next_ack_valid[2];
   logic [7:0]  next_ack_seq[2];
   logic        next_retry_valid[2];
@@ -420,7 +458,7 @@ module d2d_llr_tb;
     rst_low_edges = 0;
     release_cycle = 0;
     quiet_seen = 0;
-    reg_drain = 256;
+    reg_drain = llr_ref_model::DRAIN_RESET;
     reg_timeout = 4096;
     reg_mask = 0;
     for (int L = 0; L < 2; L++) begin
@@ -456,6 +494,21 @@ module d2d_llr_tb;
       error_lanes[L] = '0;
       error_code[L] = '0;
       errors_fired[L] = 0;
+      late_ack_delay[L] = -1;
+      late_ack_cycle[L] = -1;
+      late_acks[L] = 0;
+      rx_cut_beats[L] = 0;
+      rx_cut_lanes[L] = '0;
+      far_pause[L] = 0;
+      watch_flit[L] = '0;
+      watch_seen[L] = 0;
+      stale_forwarded[L] = 0;
+      init_failures[L] = 0;
+      far_inits_fired[L] = 0;
+      strays_taken[L] = 0;
+      restarts_taken[L] = 0;
+      frame_restart_beats[L] = 1;
+      far_send_number[L] = 0;
       phy_prev[L] = 0;
       phy_rise[L] = 0;
       phy_kind_seen[L] = '0;
@@ -489,6 +542,8 @@ module d2d_llr_tb;
       next_far_valid[L] = 0;
       next_far_data[L] = '0;
       next_far_seq[L] = '0;
+      next_far_first[L] = 0;
+      next_far_init[L] = 0;
       next_ack_valid[L] = 0;
       next_ack_seq[L] = '0;
       next_retry_valid[L] = 0;
@@ -517,8 +572,19 @@ module d2d_llr_tb;
     far_open[L].delete();
     far_outstanding[L] = 0;
     far_busy[L] = 0;
+    far_started_live[L] = 0;
+    far_withdraw[L] = 0;
+    far_stray_offer[L] = 0;
+    far_restart_pending[L] = 0;
     far_history[L].delete();
     far_made[L] = 0;
+    far_init_now[L] = 0;
+    far_init_with_error[L] = 0;
+    far_init_held[L] = 0;
+    far_init_walk[L] = 0;
+    far_init_state[L] = ST_DOWN;
+    stray_beats[L] = 0;
+    frame_restarts[L] = 0;
     retry_armed[L] = 0;
     retry_now[L] = 0;
     ack_now[L] = 0;
@@ -529,9 +595,15 @@ module d2d_llr_tb;
     bad_acks[L] = 0;
     bad_retries[L] = 0;
     stray_done[L] = 0;
+    rx_cut_armed[L] = 0;
+    watch_armed[L] = 0;
+    late_from[L] = 0;
+    stale_header[L].delete();
+    stale_payload[L].delete();
     phy_busy[L] = 0;
     phy_wait_fall[L] = 0;
-    phy_plan[L].delete();
+    phy_plan[L] = reset_plan[L];
+    reset_plan[L].delete();
     phy_expect_kind[L] = 0;
     replay_timing[L] = 0;
     latency_ok_since[L] = cycle + 1;
@@ -561,7 +633,7 @@ module d2d_llr_tb;
       rst_low_edges++;
       if (rst_low_edges == 1) begin
         for (int L = 0; L < 2; L++) reset_link(L);
-        reg_drain = 256;
+        reg_drain = llr_ref_model::DRAIN_RESET;
         reg_timeout = 4096;
         reg_mask = 0;
         reg_enable[0] = 1;
@@ -571,12 +643,12 @@ module d2d_llr_tb;
       for (int L = 0; L < 2; L++) plan_reset_drives(L);
       return;
     end
-    // Expect initialization DRAIN cycles after the reset ends
+    // Expect initialization soon after the reset ends
     if (rst_low_edges > 0) begin
       rst_low_edges = 0;
       release_cycle = cycle;
       for (int L = 0; L < 2; L++) begin
-        if (reg_enable[L]) expect_phy(L, 1, 0, cycle + 254, cycle + 275);
+        if (reg_enable[L]) expect_phy(L, 1, 0, cycle, cycle + 40);
         latency_ok_since[L] = cycle + 1;
       end
     end
@@ -595,7 +667,7 @@ module d2d_llr_tb;
   // Judge every port of one link at this edge
   function automatic void step_link(int L);
     llr_ref_model m = model[L];
-    logic [545:0] adapter_bits = {adp_tx_first[L], adp_tx_replay[L], adp_tx_lanes[L]};
+    logic [553:0] adapter_bits = {adp_tx_seq[L], adp_tx_first[L], adp_tx_replay[L], adp_tx_lanes[L]};
     mesh_taken[L] = mesh_tx_valid[L] && mesh_tx_ready[L];
     far_taken[L] = adp_rx_valid[L] && adp_rx_ready[L];
 
@@ -618,14 +690,30 @@ module d2d_llr_tb;
     replay_monitor(L);
     if (adp_tx_valid[L] && adp_tx_ready[L]) adapter_take(L);
 
-    // Count a far die beat
+    // Count a far die beat, a stray one counting as a framing error
     if (far_taken[L]) begin
       beats_adapter_in[L]++;
       beats_held_off[L]++;
-      far_send_beat[L]++;
-      if (far_send_beat[L] == 4) begin
-        m.rx_complete(far_send_seq[L], far_send_flit[L]);
-        far_busy[L] = 0;
+      if (far_stray_offer[L]) begin
+        strays_taken[L]++;
+        m.count(llr_ref_model::C_PROTOCOL);
+        m.irq_must[3] = 1;
+      end else begin
+        if (far_send_beat[L] == 0) begin
+          far_started_live[L] = m.state != ST_DOWN && m.state != ST_INIT;
+          if (far_restart_pending[L]) begin
+            restarts_taken[L]++;
+            m.count(llr_ref_model::C_PROTOCOL);
+            m.irq_must[3] = 1;
+            far_restart_pending[L] = 0;
+          end
+        end
+        far_send_beat[L]++;
+        if (far_send_beat[L] == 4) begin
+          m.rx_complete(far_send_seq[L], far_send_flit[L], stale_header[L].exists(far_send_flit[L][63:0]),
+                        far_started_live[L], cycle);
+          far_busy[L] = 0;
+        end
       end
     end
     if (adp_rx_ready[L]) ready_low_run[L] = 0;
@@ -636,6 +724,7 @@ module d2d_llr_tb;
 
     // Take a time-out before the credits of its table walk
     phy_withdraw(L);
+    m.drain_tick(cycle);
     if (mesh_tx_credit[L]) m.credit_pulse();
 
     // Apply the events driven for this edge
@@ -673,14 +762,17 @@ module d2d_llr_tb;
 
   // Undo the lane map and build flits as the far die sees them
   longint cut_discard_at[2] = '{-1, -1};
+  longint far_init_discard_until[2] = '{-1, -1};
   int n_cut_discards = 0;
 
   function automatic void adapter_take(int L);
     llr_ref_model m = model[L];
     beat_t part;
     int total = m.half ? 8 : 4;
-    // Discard the transfer at the edge after a retry or an error report, as the adapter must
-    if (cycle == cut_discard_at[L]) begin
+    // Discard the transfer at the edge after a retry or an error report, as the adapter must. The
+    // time the unit takes to stop after a far end request is not given, and its far end discards
+    // anything sent before the initialization, so two edges are allowed there.
+    if (cycle == cut_discard_at[L] || cycle <= far_init_discard_until[L]) begin
       n_cut_discards++;
       return;
     end
@@ -689,6 +781,8 @@ module d2d_llr_tb;
       fail($sformatf("link %0d: adp_tx transfer while the link is in state %0d", L, m.state));
       return;
     end
+    // Number the flit with adp_tx_seq, as the adapter must
+    m.tx_number(adp_tx_seq[L], far_count[L] == 0);
     // Check the lane map
     part = llr_ref_model::unsteer(adp_tx_lanes[L], m.failed, m.half, m.upper);
     if (adp_tx_lanes[L] !== (m.half ? llr_ref_model::steer_half(part[255:0], m.upper) : llr_ref_model::steer_full(part, m.failed)))
@@ -747,7 +841,15 @@ module d2d_llr_tb;
     delivered_beats[L]++;
     beats_mesh_out[L]++;
     if (delivered_beats[L] == 4) begin
-      int kind = m.mesh_deliver(delivered_flit[L], delivered_poison[L]);
+      int kind;
+      if (watch_armed[L] && delivered_flit[L] === watch_flit[L]) watch_seen[L] = 1;
+      foreach (stale_payload[L][i])
+        if (!delivered_poison[L] && delivered_flit[L][2047:64] === stale_payload[L][i]) begin
+          stale_forwarded[L]++;
+          fail($sformatf("link %0d: stale completion from the far die forwarded to the mesh stop with header %h",
+                         L, delivered_flit[L][63:0]));
+        end
+      kind = m.mesh_deliver(delivered_flit[L], delivered_poison[L]);
       delivered_beats[L] = 0;
       if (kind == llr_ref_model::DL_REQUEST) begin
         timed_flit_t a;
@@ -759,12 +861,49 @@ module d2d_llr_tb;
     end
   endfunction
 
-  // Abandon a far die flit cut by a lost or retraining link. A cut flit of another number
-  // may or may not have been counted as dropped.
+  // Give up a far die flit whose beat 0 the unit has not taken when the link stops. A started
+  // flit is finished across a retrain or a loss, as the adapter must.
   function automatic void far_abandon(int L);
+    if (far_busy[L] && far_send_beat[L] > 0) return;
+    far_busy[L] = 0;
+  endfunction
+
+  // Give up every far die offer when an initialization starts, because it discards a partial
+  // flit. The unit may have counted a started flit of another number as dropped.
+  function automatic void far_drop_at_init(int L);
     if (far_busy[L] && far_send_beat[L] > 0 && far_send_seq[L] != 8'(model[L].rx_expected))
       model[L].count_hi[llr_ref_model::C_DROP]++;
     far_busy[L] = 0;
+    far_withdraw[L] = 1;
+  endfunction
+
+  // Answer a far end initialization: an up link goes down first, a retraining one when the PHY answers
+  function automatic void far_init_event(int L);
+    llr_ref_model m = model[L];
+    far_init_state[L] = m.state;
+    if (m.state == ST_UP) begin
+      cut_at[L] = cycle;
+      cut_discard_at[L] = cycle + 1;
+      far_init_discard_until[L] = cycle + 2;
+      link_down(L);
+      far_init_walk[L] = 1;
+      expect_phy(L, 1, 0, cycle + 1, cycle + 3000);
+    end else if (m.state == ST_DOWN) begin
+      if (reg_enable[L] && phy_expect_kind[L] == 0) begin
+        far_init_walk[L] = 1;
+        expect_phy(L, 1, 0, cycle + 1, cycle + 3000);
+      end
+    end else if (m.state != ST_INIT) begin
+      far_init_held[L] = 1;
+    end
+  endfunction
+
+  // Take a retraining link down for a held far end initialization, whatever the PHY answered
+  function automatic void far_init_release(int L);
+    far_init_held[L] = 0;
+    link_down(L);
+    far_init_walk[L] = 1;
+    expect_phy(L, 1, 0, cycle + 1, cycle + 3000);
   endfunction
 
   // Take the link down, keeping the far die's unanswered tags for late completions
@@ -783,6 +922,7 @@ module d2d_llr_tb;
   // Apply error reports, acknowledges and retries, the acknowledge ahead of the retry
   function automatic void link_events(int L);
     llr_ref_model m = model[L];
+    if (adp_phy_far_init[L]) far_init_event(L);
     if (adp_err_valid[L]) begin
       bit taken = m.state == ST_UP;
       m.record_error(adp_err_code[L], taken);
@@ -835,8 +975,14 @@ module d2d_llr_tb;
     else if (waited < longint'(reg_timeout) - 2 || waited > longint'(reg_timeout) + 4)
       fail($sformatf("link %0d: PHY request withdrawn after %0d cycles, RETRAIN_TIMEOUT is %0d", L, waited, reg_timeout));
     timeouts[L]++;
-    if (phy_kind_seen[L] == 2'd1) model[L].init_failed(cycle);
-    else link_down(L);
+    if (phy_kind_seen[L] == 2'd1) begin
+      model[L].init_failed(cycle);
+      init_failures[L]++;
+    end else if (far_init_held[L]) begin
+      far_init_release(L);
+    end else begin
+      link_down(L);
+    end
   endfunction
 
   // Check PHY requests and apply the answers of the PHY
@@ -874,7 +1020,14 @@ module d2d_llr_tb;
       phy_expect_kind[L] = 0;
       phy_busy[L] = 1;
       phy_rise[L] = cycle;
-      if (adp_phy_kind[L] == 2'd1) m.init_start(cycle);
+      if (adp_phy_kind[L] == 2'd1) begin
+        int waiting = m.walk_waiting();
+        if (far_init_walk[L] && waiting > 2)
+          fail($sformatf("link %0d: initialization asked for with %0d requests still waiting for the table walk", L, waiting));
+        far_init_walk[L] = 0;
+        m.init_start(cycle);
+        far_drop_at_init(L);
+      end
       if (phy_plan[L].size() > 0) begin
         phy_plan_t p = phy_plan[L].pop_front();
         phy_mode[L] = p.mode;
@@ -896,20 +1049,26 @@ module d2d_llr_tb;
       phy_busy[L] = 0;
       phy_wait_fall[L] = 1;
       far_count[L] = 0;
-      if (adp_phy_ok[L]) begin
+      if (far_init_held[L] && phy_kind_seen[L] != 2'd1) begin
+        if (adp_phy_ok[L]) m.irq_may[1] = 1;
+        far_init_release(L);
+      end else if (adp_phy_ok[L]) begin
         if (phy_kind_seen[L] == 2'd1) begin
           m.init_done(cycle);
           far_history[L].delete();
           far_made[L] = 0;
-          if (far_busy[L]) begin
-            far_history[L][0] = far_send_flit[L];
-            far_made[L] = 1;
-          end
         end else begin
           m.retrain_done(cycle);
+          if (late_ack_delay[L] >= 0) begin
+            late_ack_cycle[L] = cycle + longint'(late_ack_delay[L]);
+            late_ack_delay[L] = -1;
+          end
         end
       end else begin
-        if (phy_kind_seen[L] == 2'd1) m.init_failed(cycle);
+        if (phy_kind_seen[L] == 2'd1) begin
+          m.init_failed(cycle);
+          init_failures[L]++;
+        end
         else link_down(L);
       end
     end
@@ -960,11 +1119,13 @@ module d2d_llr_tb;
     flit_t f = random_flit();
     int due_index = -1;
     foreach (far_answers[L][i]) if (far_answers[L][i].due <= cycle && (due_index < 0 || chance(30))) due_index = i;
-    if (late_to_send[L] > 0 && far_late[L].size() > 0) begin
+    if (late_to_send[L] > 0 && far_late[L].size() > 0 && cycle >= late_from[L]) begin
       f[1:0] = 2'd2;
       f[15:4] = far_late[L].pop_front();
       late_to_send[L]--;
       late_sent[L]++;
+      stale_header[L][f[63:0]] = 1;
+      stale_payload[L].push_back(f[2047:64]);
     end else if (stale_to_send[L] > 0 || chance(far_stale_pct[L])) begin
       f[1:0] = 2'd2;
       f[15:4] = {3'b000, 2'(rnd(4)), 7'(64 + rnd(64))};
@@ -990,7 +1151,7 @@ module d2d_llr_tb;
 
   // Find what the far die must send even with its own traffic off
   function automatic bit far_flit_due(int L);
-    if (late_to_send[L] > 0 && far_late[L].size() > 0) return 1;
+    if (late_to_send[L] > 0 && far_late[L].size() > 0 && cycle >= late_from[L]) return 1;
     if (stale_to_send[L] > 0) return 1;
     if (model[L].rx_expected < far_made[L]) return 1;
     if (far_hold[L]) return 0;
@@ -1020,6 +1181,7 @@ module d2d_llr_tb;
     far_keep(L, n);
     far_send_flit[L] = far_history[L][n];
     far_send_seq[L] = 8'(n);
+    far_send_number[L] = n;
     far_send_beat[L] = 0;
     far_busy[L] = 1;
   endfunction
@@ -1041,15 +1203,19 @@ module d2d_llr_tb;
     end
     next_mesh_valid[L] = mesh_busy[L];
     next_mesh_data[L] = mesh_flit[L][511:0];
+    next_far_init[L] = 0;
+    far_stray_offer[L] = 0;
     if (!far_busy[L] && far_reset_offer[L]) begin
       flit_t f = random_flit();
       f[1:0] = 2'd0;
       far_send_flit[L] = f;
       far_send_seq[L] = 8'd0;
+      far_send_number[L] = 0;
       far_send_beat[L] = 0;
       far_busy[L] = 1;
     end
     next_far_valid[L] = far_busy[L];
+    next_far_first[L] = 1;
     next_far_data[L] = far_send_flit[L][511:0];
     next_far_seq[L] = far_send_seq[L];
   endfunction
@@ -1057,7 +1223,14 @@ module d2d_llr_tb;
   // Plan the acknowledge or retry of the next cycle, at most one of each
   function automatic void plan_acks(int L, bit up, bit settled, inout bit adapter_low);
     llr_ref_model m = model[L];
-    if (retry_now[L]) begin
+    if (late_ack_cycle[L] >= 0 && cycle + 1 >= late_ack_cycle[L]) begin
+      if (m.far_expected - 1 >= m.oldest) begin
+        next_ack_valid[L] = 1;
+        next_ack_seq[L] = 8'(m.oldest + (m.far_expected - 1 - m.oldest) / 2);
+        late_acks[L]++;
+      end
+      late_ack_cycle[L] = -1;
+    end else if (retry_now[L]) begin
       next_retry_valid[L] = 1;
       next_retry_seq[L] = 8'(m.oldest);
       retry_now[L] = 0;
@@ -1122,15 +1295,28 @@ module d2d_llr_tb;
     bit up = m.state == ST_UP;
     bit settled = up && cycle > m.up_cycle + 8;
     bit adapter_low = 0;
-    bit far_quiet = error_armed[L] || error_now[L];
+    bit far_quiet = error_armed[L] || error_now[L] || far_init_now[L]
+                    || (rx_cut_armed[L] && far_busy[L] && far_send_beat[L] == rx_cut_beats[L]);
 
     next_ack_valid[L] = 0;
     next_retry_valid[L] = 0;
     next_error_valid[L] = 0;
+    next_far_init[L] = 0;
     next_done[L] = 0;
 
-    // Report errors, in a cycle without a far die beat
-    if (error_now[L] && !far_holding(L)) begin
+    // Report an error once the unit holds part of a far die flit
+    if (rx_cut_armed[L] && settled && far_busy[L] && far_send_beat[L] == rx_cut_beats[L] && !far_holding(L)) begin
+      error_lanes[L] = rx_cut_lanes[L];
+      error_code[L] = 4'(rnd(16));
+      error_now[L] = 1;
+      rx_cut_armed[L] = 0;
+      watch_flit[L] = far_send_flit[L];
+      watch_seen[L] = 0;
+      watch_armed[L] = 1;
+    end
+
+    // Report errors, an armed one in a cycle without a far die beat
+    if (error_now[L]) begin
       next_error_valid[L] = 1;
       next_error_code[L] = error_code[L];
       next_error_lanes[L] = error_lanes[L];
@@ -1160,8 +1346,24 @@ module d2d_llr_tb;
       next_error_lanes[L] = error_lanes[L];
     end
 
+    // Ask for initialization from the far end, with an error report in the same cycle if asked.
+    // The request waits out the first cycles after the link comes up, when the unit may still be initializing.
+    if (far_init_now[L] && (settled || !up)) begin
+      next_far_init[L] = 1;
+      far_init_now[L] = 0;
+      far_inits_fired[L]++;
+      adapter_low = 1;
+      far_quiet = 1;
+      if (far_init_with_error[L]) begin
+        next_error_valid[L] = 1;
+        next_error_code[L] = error_code[L];
+        next_error_lanes[L] = error_lanes[L];
+        far_init_with_error[L] = 0;
+      end
+    end
+
     // Plan retries and acknowledges
-    if (!next_error_valid[L]) plan_acks(L, up, settled, adapter_low);
+    if (!next_error_valid[L] && !next_far_init[L]) plan_acks(L, up, settled, adapter_low);
 
     // Answer the PHY request
     if (phy_busy[L] && phy_mode[L] != PHY_SILENT && cycle + 1 >= phy_due[L] && adp_phy_req[L]) begin
@@ -1184,12 +1386,39 @@ module d2d_llr_tb;
       next_mesh_data[L] = mesh_flit[L][512*mesh_next_beat[L] +: 512];
     end
 
-    // Offer the next far die beat
-    if (!far_holding(L)) begin
-      if (!far_busy[L] && up && !far_quiet && cycle > m.up_cycle + 2 && (far_sending[L] || far_flit_due(L))) far_next_flit(L);
-      next_far_valid[L] = far_busy[L] && !far_quiet && !chance(far_gap_pct[L]) && (up || far_reset_offer[L]);
-      next_far_data[L] = far_send_flit[L][512*far_send_beat[L] +: 512];
-      next_far_seq[L] = far_send_seq[L];
+    // Offer the next far die beat, finishing a started flit whatever the link state
+    if (!far_holding(L) || far_withdraw[L]) begin
+      bit finishing = far_busy[L] && far_send_beat[L] > 0 && !far_pause[L];
+      far_withdraw[L] = 0;
+      far_stray_offer[L] = 0;
+
+      // Start the flit again in the middle, with new content under the same number
+      if (frame_restarts[L] > 0 && settled && !far_quiet && far_busy[L] && far_send_beat[L] == frame_restart_beats[L]
+          && far_send_number[L] == m.rx_expected && far_send_flit[L][1:0] inside {2'd0, 2'd3}) begin
+        far_history[L].delete(far_send_number[L]);
+        far_keep(L, far_send_number[L]);
+        far_send_flit[L] = far_history[L][far_send_number[L]];
+        far_send_beat[L] = 0;
+        far_restart_pending[L] = 1;
+        frame_restarts[L]--;
+      end
+
+      // Offer a beat without adp_rx_first between flits, or the next beat of a flit
+      if (!far_busy[L] && stray_beats[L] > 0 && settled && !far_quiet) begin
+        flit_t junk = random_flit();
+        far_stray_offer[L] = 1;
+        stray_beats[L]--;
+        next_far_valid[L] = 1;
+        next_far_first[L] = 0;
+        next_far_data[L] = junk[511:0];
+        next_far_seq[L] = 8'(m.rx_expected);
+      end else begin
+        if (!far_busy[L] && up && !far_quiet && cycle > m.up_cycle + 2 && (far_sending[L] || far_flit_due(L))) far_next_flit(L);
+        next_far_valid[L] = far_busy[L] && !far_quiet && !chance(far_gap_pct[L]) && (up || far_reset_offer[L] || finishing);
+        next_far_first[L] = far_send_beat[L] == 0;
+        next_far_data[L] = far_send_flit[L][512*far_send_beat[L] +: 512];
+        next_far_seq[L] = far_send_seq[L];
+      end
     end
   endfunction
 
@@ -1203,6 +1432,8 @@ module d2d_llr_tb;
       adp_rx_valid[L] = next_far_valid[L];
       adp_rx_data[L] = next_far_data[L];
       adp_rx_seq[L] = next_far_seq[L];
+      adp_rx_first[L] = next_far_first[L];
+      adp_phy_far_init[L] = next_far_init[L];
       adp_ack_valid[L] = next_ack_valid[L];
       adp_ack_seq[L] = next_ack_seq[L];
       adp_retry_valid[L] = next_retry_valid[L];
@@ -1465,8 +1696,8 @@ module d2d_llr_tb;
     rst_rise_time = $realtime;
   endtask
 
-  // Reset both domains and wait for both links to come up
-  task automatic power_on_body();
+  // Reset both domains
+  task automatic reset_all_body();
     rst_n = 0;
     apb_presetn = 0;
     rst_fall_time = 0;
@@ -1479,9 +1710,14 @@ module d2d_llr_tb;
     rst_rise_time = $realtime;
     wait_cycles(2);
     if (!quiet_seen) fail("core reset never checked");
+  endtask
+
+  // Reset both domains and wait for both links to come up
+  task automatic power_on_body();
+    reset_all_body();
     for (int L = 0; L < 2; L++) wait_state_body(L, ST_UP, 400, "initialization after power-on");
-    for (int L = 0; L < 2; L++) wait_credits_body(L, llr_ref_model::OT_ENTRIES, 300);
-    note($sformatf("both links up, %0d credits each", llr_ref_model::OT_ENTRIES));
+    for (int L = 0; L < 2; L++) wait_credits_body(L, llr_ref_model::OT_ENTRIES, int'(reg_drain) + 300);
+    note($sformatf("both links up, %0d credits each after the drain", llr_ref_model::OT_ENTRIES));
   endtask
 
   // Quiescence and register checks
@@ -1553,9 +1789,10 @@ module d2d_llr_tb;
       else stable = 0;
       if (waited > limit) begin
         for (int L = 0; L < 2; L++)
-          fail($sformatf("link %0d not quiet: state %0d pending %0d unresolved %0d deliver %0d far %0d/%0d oldest %0d far_answers %0d far_outstanding %0d mesh %0d",
+          fail($sformatf("link %0d not quiet: state %0d pending %0d unresolved %0d deliver %0d far %0d/%0d oldest %0d far_answers %0d far_outstanding %0d mesh %0d far die beats taken %0d",
                          L, model[L].state, model[L].pending.size(), model[L].unresolved(), model[L].deliver.size(),
-                         model[L].far_number, model[L].far_expected, model[L].oldest, far_answers[L].size(), far_outstanding[L], mesh_busy[L]));
+                         model[L].far_number, model[L].far_expected, model[L].oldest, far_answers[L].size(), far_outstanding[L], mesh_busy[L],
+                         far_busy[L] ? far_send_beat[L] : 0));
         return;
       end
     end
@@ -1591,10 +1828,14 @@ module d2d_llr_tb;
     llr_ref_model m = model[L];
     logic [31:0] v;
     logic [31:0] lo, mid, hi;
+    bit must = m.drain_must(cycle);
+    bit may = m.drain_may(cycle);
     reg_read(A_STATE + 12'(256 * L), v);
     if (v[2:0] != 3'(m.state)) fail($sformatf("link %0d: STATE code %0d, expected %0d", L, v[2:0], m.state));
     if (v[5]) fail($sformatf("link %0d: table walk busy at rest", L));
-    if (v[7:6] != 0) fail($sformatf("link %0d: STATE unused bits %h", L, v));
+    if (v[7]) fail($sformatf("link %0d: STATE unused bit 7 set (%h)", L, v));
+    if (must && m.drain_must(cycle) && !v[6]) fail($sformatf("link %0d: STATE.draining low during the drain", L));
+    if (!may && !m.drain_may(cycle) && v[6]) fail($sformatf("link %0d: STATE.draining high outside a drain", L));
     if (m.state == ST_UP) begin
       if (v[3] != m.half || v[4] != (m.half && m.upper))
         fail($sformatf("link %0d: STATE width bits %0d%0d, expected half %0d upper %0d", L, v[3], v[4], m.half, m.upper));
@@ -1745,6 +1986,66 @@ module d2d_llr_tb;
     @(posedge clk);
   endtask
 
+  // Report an error once the unit holds the given number of beats of a far die flit
+  task automatic rx_cut_body(int L, int beats, logic [67:0] lanes);
+    int waited = 0;
+    watch_armed[L] = 0;
+    rx_cut_beats[L] = beats;
+    rx_cut_lanes[L] = lanes;
+    rx_cut_armed[L] = 1;
+    while (rx_cut_armed[L] || error_now[L]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 600) begin
+        fail($sformatf("link %0d: error after %0d received beats never fired", L, beats));
+        rx_cut_armed[L] = 0;
+        return;
+      end
+    end
+    @(posedge clk);
+    note($sformatf("link %0d: error reported with %0d beats of flit %0d received", L, beats, far_send_seq[L]));
+  endtask
+
+  // Signal a far end initialization, with an error report in the same cycle if asked
+  task automatic far_init_body(int L, bit with_error);
+    string with_report = " with an error report";
+    int waited = 0;
+    int prior = far_inits_fired[L];
+    if (with_error) begin
+      error_lanes[L] = random_lanes(1, 0, 67);
+      error_code[L] = 4'(rnd(16));
+    end
+    far_init_with_error[L] = with_error;
+    far_init_now[L] = 1;
+    while (far_inits_fired[L] == prior) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 600) begin
+        fail($sformatf("link %0d: far end initialization never signalled", L));
+        far_init_now[L] = 0;
+        return;
+      end
+    end
+    @(posedge clk);
+    note($sformatf("link %0d: far end asked for initialization%s in state %0d", L, with_error ? with_report : "", far_init_state[L]));
+  endtask
+
+  // Read STATE.draining where the model knows the answer over the whole read
+  task automatic check_draining_body(int L, bit expected);
+    logic [31:0] v;
+    bit must;
+    bit may;
+    for (int waited = 0; waited < 20 && expected && !model[L].drain_must(cycle); waited++) @(posedge clk);
+    must = model[L].drain_must(cycle);
+    may = model[L].drain_may(cycle);
+    reg_read(A_STATE + 12'(256 * L), v);
+    must &= model[L].drain_must(cycle);
+    may |= model[L].drain_may(cycle);
+    if (expected ? !must : may) fail($sformatf("check not exercised: link %0d drain state %0d known over the read", L, expected));
+    else if (v[6] != expected) fail($sformatf("link %0d: STATE.draining reads %0d, expected %0d (STATE %h)", L, v[6], expected, v));
+    else note($sformatf("link %0d: STATE.draining reads %0d", L, v[6]));
+  endtask
+
   // Draw a failed-lane map of n lanes between lo and hi
   function automatic logic [67:0] random_lanes(int n, int lo, int hi);
     logic [67:0] f = '0;
@@ -1772,11 +2073,15 @@ module d2d_llr_tb;
   localparam int OP_WAIT_STATE  = 6;
   localparam int OP_WAIT_CREDIT = 7;
   localparam int OP_FILL        = 8;
+  localparam int OP_RESET       = 9;
   localparam int OP_POWER_ON    = 10;
   localparam int OP_QUIESCE     = 11;
   localparam int OP_CHECK_ALL   = 12;
   localparam int OP_CHECK_LINK  = 13;
   localparam int OP_CHECK_LANES = 14;
+  localparam int OP_RX_CUT      = 15;
+  localparam int OP_FAR_INIT    = 16;
+  localparam int OP_DRAINING    = 17;
   localparam int MAIN_RUNNER    = 2;
 
   typedef struct {
@@ -1811,6 +2116,8 @@ module d2d_llr_tb;
         OP_WAIT_STATE:  wait_state_body(L, o.a, o.b, o.what);
         OP_WAIT_CREDIT: wait_credits_body(L, o.a, o.b);
         OP_FILL:        fill_table_body(L, o.a);
+        OP_RX_CUT:      rx_cut_body(L, o.a, o.lanes);
+        OP_FAR_INIT:    far_init_body(L, o.a != 0);
         default:        fail($sformatf("unknown link operation %0d", o.op));
       endcase
       op_served[L]++;
@@ -1825,10 +2132,12 @@ module d2d_llr_tb;
       o = op_queue[MAIN_RUNNER].pop_front();
       case (o.op)
         OP_POWER_ON:    power_on_body();
+        OP_RESET:       reset_all_body();
         OP_QUIESCE:     quiesce_body(o.a);
         OP_CHECK_ALL:   check_all_regs_body();
         OP_CHECK_LINK:  check_link_regs_body(o.link);
         OP_CHECK_LANES: check_lanes_body(o.link);
+        OP_DRAINING:    check_draining_body(o.link, o.a != 0);
         default:        fail($sformatf("unknown operation %0d", o.op));
       endcase
       op_served[MAIN_RUNNER]++;
@@ -1883,6 +2192,53 @@ module d2d_llr_tb;
 
   task automatic power_on();
     post(MAIN_RUNNER, OP_POWER_ON, 0);
+  endtask
+
+  task automatic reset_all();
+    post(MAIN_RUNNER, OP_RESET, 0);
+  endtask
+
+  task automatic rx_cut(int L, int beats, logic [67:0] lanes);
+    post(L, OP_RX_CUT, L, beats, 0, 0, 0, 0, lanes);
+  endtask
+
+  task automatic far_init(int L, bit with_error = 0);
+    post(L, OP_FAR_INIT, L, int'(with_error));
+  endtask
+
+  task automatic check_draining(int L, bit expected);
+    post(MAIN_RUNNER, OP_DRAINING, L, int'(expected));
+  endtask
+
+  // Write DRAIN, which acts at once. The model allows either length while the write crosses to the core.
+  task automatic set_drain(logic [31:0] word);
+    int value = int'(word[15:0]);
+    for (int L = 0; L < 2; L++) begin
+      if (value < model[L].drain_lo) model[L].drain_lo = value;
+      if (value > model[L].drain_hi) model[L].drain_hi = value;
+    end
+    reg_write(A_DRAIN, word);
+    for (int L = 0; L < 2; L++) begin
+      model[L].drain_lo = value;
+      model[L].drain_hi = value;
+    end
+    reg_drain = 32'(value);
+  endtask
+
+  // Wait for the flits cut by an error to reach the mesh stop
+  task automatic wait_watch(int limit);
+    for (int waited = 0; waited < limit && !((watch_seen[0] || !watch_armed[0]) && (watch_seen[1] || !watch_armed[1])); waited++)
+      @(posedge clk);
+  endtask
+
+  // Wait for a failed or timed-out initialization
+  task automatic wait_init_failure(int L, int count, int limit);
+    int waited = 0;
+    while (init_failures[L] < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (init_failures[L] < count) fail($sformatf("link %0d: initialization %0d did not fail", L, count));
   endtask
 
   task automatic quiesce(int limit = 8000);
@@ -2297,29 +2653,33 @@ module d2d_llr_tb;
     note($sformatf("access right after core reset ended %s", error ? "with an error" : "normally"));
     for (int L = 0; L < 2; L++) far_reset_offer[L] = 0;
     for (int L = 0; L < 2; L++) wait_state(L, ST_UP, 400, "initialization after core reset");
-    for (int L = 0; L < 2; L++) wait_credits(L, llr_ref_model::OT_ENTRIES, 300);
+    for (int L = 0; L < 2; L++) check_draining(L, 1);
+    for (int L = 0; L < 2; L++) wait_credits(L, llr_ref_model::OT_ENTRIES, int'(reg_drain) + 300);
     reg_expect(A_IRQ_MASK, reg_mask);
-    reg_expect(A_DRAIN, 32'd256);
+    reg_expect(A_DRAIN, llr_ref_model::DRAIN_RESET);
     wait_cycles(600);
     quiesce();
     check_all_regs();
 
-    // Reset again with link 1 disabled, then revive it
+    // Reset again with a failing first initialization of link 1, then disable and revive it
     traffic_on(0);
     traffic_on(1);
     wait_cycles(200);
+    reset_plan[1].push_back('{PHY_FAIL, 12});
     core_reset_pulse(12);
-    #45ns;
+    wait_state(0, ST_UP, 400, "initialization after core reset");
+    wait_init_failure(1, 1, 400);
+    wait_credits(1, llr_ref_model::OT_ENTRIES, 300);
     reg_write(A_CTRL + 12'h100, 32'h0);
     reg_enable[1] = 0;
-    phy_expect_kind[1] = 0;
-    wait_state(0, ST_UP, 400, "initialization after core reset");
+    far_init(1);
     wait_cycles(300);
     if (model[1].state != ST_DOWN) fail("disabled link left DOWN");
     reg_expect(A_CTRL + 12'h100, 32'h0);
     revive(1);
     wait_state(1, ST_UP, 400, "revival of a disabled link");
-    wait_credits(1, llr_ref_model::OT_ENTRIES, 300);
+    check_draining(1, 1);
+    wait_credits(0, llr_ref_model::OT_ENTRIES, int'(reg_drain) + 300);
     wait_cycles(500);
     quiesce();
     check_all_regs();
@@ -2484,7 +2844,9 @@ module d2d_llr_tb;
     logic [31:0] v;
     logic [11:0] unmapped[10] = '{12'h014, 12'h018, 12'h0FC, 12'h134, 12'h1FC, 12'h140, 12'h234, 12'h300, 12'h800, 12'hFFC};
 
-    // Keep link 0 down after the reset, so that its registers can be read at their reset values
+    // Fail the first initialization of link 0, so that its registers can be read at their reset values
+    reset_plan[0].push_back('{PHY_FAIL, 12});
+    mesh_request_pct[0] = 0;
     rst_n = 0;
     apb_presetn = 0;
     rst_fall_time = 0;
@@ -2495,17 +2857,14 @@ module d2d_llr_tb;
     #(period_ns * 0.3 * 1ns);
     rst_n = 1;
     rst_rise_time = $realtime;
-    #45ns;
-    reg_write(A_CTRL, 32'h0);
-    if (cycle - release_cycle > 250) fail("CTRL write came after the drain");
-    reg_enable[0] = 0;
-    phy_expect_kind[0] = 0;
+    wait_init_failure(0, 1, 400);
     wait_state(1, ST_UP, 400, "initialization");
-    wait_credits(1, llr_ref_model::OT_ENTRIES, 300);
+    wait_credits(1, llr_ref_model::OT_ENTRIES, int'(reg_drain) + 300);
     traffic_off();
     wait_cycles(50);
-    if (model[0].state != ST_DOWN) fail("disabled link left DOWN");
-    reg_expect(A_IRQ_STATUS, 32'h0000_0400);
+    if (model[0].state != ST_DOWN) fail("link 0 left DOWN after its failed initialization");
+    reg_read(A_IRQ_STATUS, v);
+    if ((v & ~32'h0000_0001) !== 32'h0000_0400) fail($sformatf("IRQ_STATUS %h, expected 00000400 with bit 0 optional", v));
     model[1].irq_must = '0;
     reg_expect(A_STATE, 32'h0);
     reg_expect(A_LANES_LO, 32'h0);
@@ -2513,28 +2872,29 @@ module d2d_llr_tb;
     reg_expect(A_LANES_HI, 32'h0);
     reg_expect(A_CODE, 32'h0);
     for (int c = 0; c < llr_ref_model::COUNTERS; c++) reg_expect(counter_addr(0, c), 32'h0);
-    reg_expect(A_CTRL, 32'h0);
+    reg_expect(A_CTRL, 32'h1);
     reg_expect(A_CTRL + 12'h100, 32'h1);
     reg_expect(A_ID, ID_VALUE);
     reg_expect(A_ID | 12'h003, ID_VALUE);
-    reg_expect(A_DRAIN, 32'd256);
+    reg_expect(A_DRAIN, llr_ref_model::DRAIN_RESET);
     reg_expect(A_TIMEOUT, 32'd4096);
     reg_expect(A_IRQ_MASK, 32'h0);
     check_link_regs(1);
+    reg_write(A_CTRL, 32'h0);
+    reg_expect(A_CTRL, 32'h0);
     reg_write(A_CTRL, 32'h1);
-    reg_enable[0] = 1;
     revive(0);
     wait_state(0, ST_UP, 400, "revival");
     wait_credits(0, llr_ref_model::OT_ENTRIES, 300);
     wait_cycles(50);
     note("reset values");
 
-    // Write and read back, with unused bits
-    reg_write(A_DRAIN, 32'hFFFF_FFFF);
+    // Write and read back, with unused bits. The writes of DRAIN act on the drain of link 0.
+    set_drain(32'hFFFF_FFFF);
     reg_expect(A_DRAIN, 32'h0000_FFFF);
-    reg_write(A_DRAIN, 32'h0000_1234);
+    set_drain(32'h0000_1234);
     reg_expect(A_DRAIN, 32'h0000_1234);
-    reg_write(A_DRAIN, 32'd256);
+    set_drain(256);
     reg_write(A_TIMEOUT, 32'hFFFF_FFFF);
     reg_expect(A_TIMEOUT, 32'h000F_FFFF);
     reg_write(A_TIMEOUT, 32'd4096);
@@ -2562,6 +2922,7 @@ module d2d_llr_tb;
     // Access unmapped addresses
     foreach (unmapped[i]) reg_unmapped(unmapped[i]);
     reg_expect(A_DRAIN, 32'd256);
+    set_drain(llr_ref_model::DRAIN_RESET);
     reg_expect(A_TIMEOUT, 32'd4096);
     reg_expect(A_IRQ_MASK, 32'h0);
     note("unmapped addresses");
@@ -2579,8 +2940,9 @@ module d2d_llr_tb;
     reg_mask = IRQ_BITS;
     wait_cycles(4);
     if (irq !== 1'b1) fail("irq low with link 1 initialization event unmasked");
-    reg_write(A_IRQ_STATUS, 32'h0000_0F00);
+    reg_write(A_IRQ_STATUS, 32'h0000_0F0F);
     model[1].irq_must[2] = 0;
+    model[0].irq_may = '0;
     reg_expect(A_IRQ_STATUS, 32'h0);
     bad_acks[1] = 3;
     wait_cycles(20);
@@ -2690,6 +3052,319 @@ module d2d_llr_tb;
     for (int L = 0; L < 2; L++) require(model[L].flits_new >= 200 && model[L].flits_forwarded >= 200, "random traffic");
   endtask
 
+  // Return the credits when the first initialization fails or times out
+  task automatic test_credit_init_fail();
+    int poisoned_before;
+    reset_plan[0].push_back('{PHY_FAIL, 12});
+    reset_plan[1].push_back('{PHY_SILENT, 0});
+    for (int L = 0; L < 2; L++) mesh_request_pct[L] = 50;
+    reset_all();
+    wait_init_failure(0, 1, 400);
+    note("link 0 down after its first initialization failed");
+    wait_credits(0, llr_ref_model::OT_ENTRIES, 200);
+    note($sformatf("link 0 holds %0d credits after the failed initialization", model[0].credits));
+
+    // Send requests on the down link, each to be poisoned at once
+    wait_cycles(400);
+    require(model[0].fresh_poisoned >= 10, "requests poisoned after a failed first initialization");
+    note($sformatf("link 0: %0d requests poisoned on the down link", model[0].fresh_poisoned));
+
+    // Revive link 0, whose first successful initialization drains and returns no credits
+    poisoned_before = model[0].fresh_poisoned;
+    revive(0);
+    wait_state(0, ST_UP, 400, "revival after a failed first initialization");
+    wait_cycles(400);
+    check_draining(0, 1);
+    require(model[0].fresh_poisoned - poisoned_before >= 10, "requests poisoned during the drain");
+    note($sformatf("link 0: %0d requests poisoned during the drain", model[0].fresh_poisoned - poisoned_before));
+
+    // Let the first initialization of link 1 time out, then revive it
+    wait_init_failure(1, 1, 4096 + 400);
+    note("link 1 down after its first initialization timed out");
+    wait_credits(1, llr_ref_model::OT_ENTRIES, 200);
+    revive(1);
+    wait_state(1, ST_UP, 400, "revival after a timed-out first initialization");
+    wait_cycles(400);
+    check_draining(1, 1);
+
+    // Run traffic once both drains are over
+    wait_cycles(int'(reg_drain));
+    for (int L = 0; L < 2; L++) check_draining(L, 0);
+    for (int L = 0; L < 2; L++) mesh_request_pct[L] = 30;
+    wait_cycles(600);
+    quiesce();
+    check_all_regs();
+    for (int L = 0; L < 2; L++) require(model[L].completions >= 20, "completions after a failed first initialization");
+  endtask
+
+  // Acknowledge flits while the replay after a retrain starts
+  task automatic test_replay_late_ack();
+    power_on();
+    for (int delay = 1; delay <= 12; delay++) begin
+      for (int L = 0; L < 2; L++) ack_mode[L] = 0;
+      wait_cycles(50);
+      for (int L = 0; L < 2; L++) late_ack_delay[L] = delay;
+      fork
+        retrain(0, '0, delay % 4, $sformatf("acknowledge %0d cycles after the PHY", delay));
+        retrain(1, random_lanes(1, 0, 67), (delay + 1) % 4, $sformatf("acknowledge %0d cycles after the PHY", delay));
+      join
+      for (int L = 0; L < 2; L++) ack_mode[L] = 1;
+      wait_cycles(60);
+    end
+    note($sformatf("acknowledges at every cycle of the replay start, replays from an acknowledged flit: %0d and %0d",
+                   model[0].replays_from_acknowledged, model[1].replays_from_acknowledged));
+    quiesce();
+    check_all_regs();
+    for (int L = 0; L < 2; L++) require(late_acks[L] >= 10, "acknowledges as the replay starts");
+  endtask
+
+  // Keep a far die flit that a retrain or a link loss cuts
+  task automatic test_rx_partial_loss();
+    power_on();
+
+    // Retrain after each beat of a flit
+    for (int beats = 1; beats < 4; beats++) begin
+      fork
+        rx_cut(0, beats, '0);
+        rx_cut(1, beats, random_lanes(6, 36, 67));
+      join
+      for (int L = 0; L < 2; L++) wait_state(L, ST_UP, 200, "retrain with a flit partly received");
+      wait_watch(600);
+      for (int L = 0; L < 2; L++)
+        if (!watch_seen[L]) fail($sformatf("link %0d: flit cut after %0d beats by a retrain never reached the mesh stop", L, beats));
+    end
+    note("flits cut by retrains delivered");
+
+    // Lose link 0 with a flit partly received, and only other flits on the way
+    for (int L = 0; L < 2; L++) begin
+      far_request_pct[L] = 0;
+      far_hold[L] = 1;
+    end
+    wait_cycles(150);
+    rx_cut(0, 2, random_lanes(3, 0, 31) | random_lanes(3, 36, 67));
+    wait_watch(600);
+    if (!watch_seen[0]) fail("link 0: flit cut after 2 beats by a link loss never reached the mesh stop");
+    else note("flit cut by a link loss delivered");
+
+    // Lose link 1 with a flit partly received, and hold its last beat until the initialization discards it
+    far_pause[1] = 1;
+    rx_cut(1, 3, random_lanes(3, 0, 31) | random_lanes(3, 36, 67));
+    wait_cycles(100);
+    if (watch_seen[1]) fail("link 1: flit delivered without its last beat");
+    revive(1);
+    wait_state(1, ST_UP, 400, "initialization with a flit partly received");
+    far_pause[1] = 0;
+    note("partial flit discarded by the initialization");
+    revive(0);
+    wait_state(0, ST_UP, 400, "revival");
+    traffic_on(0);
+    traffic_on(1);
+    wait_cycles(400);
+    quiesce();
+    check_all_regs();
+  endtask
+
+  // Count framing errors of the adapter on receive
+  task automatic test_rx_framing();
+    int waited;
+    power_on();
+
+    // Start a new flit after each beat of one
+    for (int beats = 1; beats < 4; beats++) begin
+      int target[2];
+      for (int L = 0; L < 2; L++) begin
+        target[L] = restarts_taken[L] + 3;
+        frame_restart_beats[L] = beats;
+        frame_restarts[L] = 3;
+      end
+      waited = 0;
+      while ((restarts_taken[0] < target[0] || restarts_taken[1] < target[1]) && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      for (int L = 0; L < 2; L++)
+        require(restarts_taken[L] >= target[L], $sformatf("flits started again after %0d beats", beats));
+      wait_cycles(50);
+    end
+    note("flits started again in the middle");
+
+    // Send beats without adp_rx_first between flits
+    for (int L = 0; L < 2; L++) stray_beats[L] = 6;
+    waited = 0;
+    while ((strays_taken[0] < 6 || strays_taken[1] < 6) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int L = 0; L < 2; L++) require(strays_taken[L] == 6, "beats without adp_rx_first between flits");
+    note("beats between flits dropped");
+    wait_cycles(200);
+    quiesce();
+    check_all_regs();
+  endtask
+
+  // Answer initializations that the far end asks for, in every link state
+  task automatic test_far_init();
+    int ids[$];
+    int stranded = 0;
+    logic [31:0] v;
+    power_on();
+
+    // Ask while up, with the outstanding table of link 0 full
+    far_hold[0] = 1;
+    mesh_request_pct[0] = 60;
+    fill_table(0, 3000);
+    foreach (model[0].requests[id]) if (model[0].requests[id].state == llr_ref_model::RQ_SENT) ids.push_back(id);
+    note($sformatf("link 0: %0d requests outstanding on the far die", ids.size()));
+    far_hold[0] = 0;
+    far_init(0);
+    wait_state(0, ST_UP, 3000, "initialization asked for by the far end");
+    foreach (ids[i]) if (model[0].requests.exists(ids[i])) stranded++;
+    if (stranded > 0) fail($sformatf("link 0: %0d of %0d requests sent before the far end initialized were never answered", stranded, ids.size()));
+    else note($sformatf("link 0: all %0d requests poisoned before the initialization", ids.size()));
+    mesh_request_pct[0] = 30;
+    wait_cycles(300);
+
+    // Ask together with an error report, which is only counted
+    far_init(1, 1);
+    wait_state(1, ST_UP, 3000, "initialization with an error report in the same cycle");
+    wait_cycles(300);
+
+    // Ask during a retrain, answered well on link 0 and badly on link 1
+    phy_plan[0].push_back('{PHY_OK, 60});
+    phy_plan[1].push_back('{PHY_FAIL, 60});
+    fork
+      inject_error(0, random_lanes(1, 0, 67), 1);
+      inject_error(1, random_lanes(6, 36, 67), 2);
+    join
+    wait_cycles(10);
+    fork
+      far_init(0);
+      far_init(1);
+    join
+    for (int L = 0; L < 2; L++) wait_state(L, ST_UP, 3000, "initialization held through a retrain");
+    wait_cycles(300);
+
+    // Ask while down, during the walk of a full table
+    far_hold[0] = 1;
+    mesh_request_pct[0] = 60;
+    fill_table(0, 3000);
+    far_hold[0] = 0;
+    mesh_request_pct[0] = 30;
+    inject_error(0, random_lanes(3, 0, 31) | random_lanes(3, 36, 67), 1);
+    far_init(0);
+    wait_state(0, ST_UP, 3000, "initialization of a down link");
+    wait_cycles(300);
+
+    // Ask while initializing, which is ignored
+    inject_error(1, random_lanes(3, 0, 31) | random_lanes(3, 36, 67), 1);
+    phy_plan[1].push_back('{PHY_OK, 80});
+    revive(1);
+    far_init(1);
+    if (far_init_state[1] != ST_INIT) fail("check not exercised: far end request while initializing");
+    wait_state(1, ST_UP, 400, "initialization with a far end request during it");
+    wait_cycles(300);
+
+    // Revive and ask at about the same time, for a single initialization. The write reaches the
+    // core at an unknown point of the APB access, so the far end request sweeps across it.
+    for (int delay = 10; delay <= 30; delay++) begin
+      inject_error(0, random_lanes(3, 0, 31) | random_lanes(3, 36, 67), 1);
+      wait_cycles(300);
+      reg_read(A_STATE, v);
+      if (v[2:0] != 3'd0 || v[5]) fail($sformatf("link 0: STATE %h, expected down with the walk finished", v));
+      expect_phy(0, 1, 0, cycle, cycle + 400);
+      fork
+        reg_write(A_CTRL, {30'b0, 1'b1, reg_enable[0]});
+        begin
+          wait_cycles(delay);
+          far_init(0);
+        end
+      join
+      wait_state(0, ST_UP, 400, "revive and far end request together");
+      wait_cycles(100);
+    end
+    traffic_on(0);
+    traffic_on(1);
+    wait_cycles(400);
+    quiesce();
+    check_all_regs();
+    require(model[0].walk_poisoned >= llr_ref_model::OT_ENTRIES, "table walk after a far end request");
+    require(far_inits_fired[0] >= 24 && far_inits_fired[1] >= 3, "far end requests");
+  endtask
+
+  // Drop completions that the far die sends for requests a core reset forgot
+  task automatic test_drain();
+    logic [11:0] stale[2][$];
+    int poisoned_before;
+    power_on();
+    for (int L = 0; L < 2; L++) begin
+      far_hold[L] = 1;
+      mesh_request_pct[L] = 60;
+    end
+    fill_table(0, 3000);
+    fill_table(1, 3000);
+    for (int L = 0; L < 2; L++)
+      foreach (far_answers[L][i]) if (stale[L].size() < 16) stale[L].push_back(far_answers[L][i].header[15:4]);
+    note("both tables full, the far die holds the answers");
+
+    // Reset the core, and let the first initialization take 300 cycles
+    for (int L = 0; L < 2; L++) reset_plan[L].push_back('{PHY_OK, 300});
+    core_reset_pulse(12);
+    for (int L = 0; L < 2; L++) wait_state(L, ST_UP, 800, "initialization after core reset");
+    note("both links up after the core reset");
+    for (int L = 0; L < 2; L++) check_draining(L, 1);
+
+    // Send the forgotten answers 150 cycles after the link is up
+    for (int L = 0; L < 2; L++) begin
+      far_late[L] = stale[L];
+      late_to_send[L] = stale[L].size();
+      late_from[L] = cycle + 150;
+    end
+    begin
+      int waited = 0;
+      while ((late_to_send[0] > 0 || late_to_send[1] > 0) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    wait_cycles(200);
+    note($sformatf("stale answers sent: %0d and %0d, forwarded: %0d and %0d", late_sent[0], late_sent[1], stale_forwarded[0], stale_forwarded[1]));
+
+    // Shorten the drain with a write, which acts at once
+    set_drain(1500);
+    for (int L = 0; L < 2; L++) wait_credits(L, llr_ref_model::OT_ENTRIES, 1500);
+    for (int L = 0; L < 2; L++) check_draining(L, 0);
+    note("drain ended by a DRAIN write");
+    for (int L = 0; L < 2; L++) far_hold[L] = 0;
+    quiesce();
+    check_all_regs();
+    for (int L = 0; L < 2; L++) require(late_sent[L] >= 16 && model[L].stale_flits >= 16, "stale answers after a core reset");
+
+    // Reset again and lose link 0 during its drain, which ends it until the next initialization
+    traffic_on(0);
+    traffic_on(1);
+    core_reset_pulse(12);
+    for (int L = 0; L < 2; L++) wait_state(L, ST_UP, 400, "initialization after core reset");
+    wait_cycles(200);
+    check_draining(0, 1);
+    inject_error(0, random_lanes(3, 0, 31) | random_lanes(3, 36, 67), 1);
+    wait_credits(0, llr_ref_model::OT_ENTRIES, 300);
+    note("link 0 lost during the drain, credits returned");
+    mesh_request_pct[0] = 50;
+    wait_cycles(300);
+    revive(0);
+    wait_state(0, ST_UP, 400, "revival during the drain of link 1");
+    wait_cycles(300);
+    check_draining(0, 1);
+    poisoned_before = model[0].fresh_poisoned;
+    wait_cycles(500);
+    require(model[0].fresh_poisoned - poisoned_before >= 10, "requests poisoned during a repeated drain");
+    wait_cycles(int'(reg_drain));
+    for (int L = 0; L < 2; L++) check_draining(L, 0);
+    wait_cycles(300);
+    quiesce();
+    check_all_regs();
+  endtask
+
   // Main
 
   // Run the test named by +test=
@@ -2709,6 +3384,12 @@ module d2d_llr_tb;
       "full":       test_full();
       "registers":  test_registers();
       "random":     test_random();
+      "credit_init_fail": test_credit_init_fail();
+      "replay_late_ack":  test_replay_late_ack();
+      "rx_partial_loss":  test_rx_partial_loss();
+      "rx_framing":       test_rx_framing();
+      "far_init":         test_far_init();
+      "drain":            test_drain();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -2720,7 +3401,7 @@ module d2d_llr_tb;
     name = "workload";
     void'($value$plusargs("test=%s", name));
     if (name == "registers") #200us;
-    else #60us;
+    else #100us;
     fail("watchdog expired");
     $display("BENCH FAIL");
     $finish;

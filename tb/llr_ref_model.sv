@@ -8,6 +8,7 @@ class llr_ref_model;
 
   localparam int OT_ENTRIES  = 48;
   localparam int RETRY_FLITS = 64;
+  localparam int DRAIN_RESET = 4096;
 
   // Link states
   localparam int ST_DOWN    = 0;
@@ -91,6 +92,8 @@ class llr_ref_model;
   int     replay_end;
   sent_t pending[$];
   int     last_uid;
+  int     replay_floor;
+  bit     renumber_range;
 
   // Outstanding requests and table
   request_t   requests[int];
@@ -105,10 +108,16 @@ class llr_ref_model;
   int       rx_expected;
   received_t deliver[$];
 
-  // Mesh stop credits
-  int credits;
-  int mesh_outstanding;
-  bit credits_granted;
+  // Mesh stop credits and the drain after a core reset
+  int     credits;
+  int     mesh_outstanding;
+  bit     credits_granted;
+  bit     init_succeeded;
+  bit     drain_owed;
+  bit     drain_active;
+  longint drain_start;
+  int     drain_lo;
+  int     drain_hi;
 
   // Expected counters and interrupt bits
   int       count_lo[COUNTERS];
@@ -131,6 +140,7 @@ class llr_ref_model;
   int max_latency;
   int walk_poisoned;
   int fresh_poisoned;
+  int replays_from_acknowledged;
 
   // Create the model of one link
   function new(int link_index);
@@ -152,6 +162,7 @@ class llr_ref_model;
     max_latency = 0;
     walk_poisoned = 0;
     fresh_poisoned = 0;
+    replays_from_acknowledged = 0;
     core_reset(0);
   endfunction
 
@@ -242,6 +253,8 @@ class llr_ref_model;
     replay_ok_upto = -1;
     replay_active = 0;
     replay_end = 0;
+    replay_floor = 0;
+    renumber_range = 0;
     pending.delete();
     requests.delete();
     request_key.delete();
@@ -255,6 +268,12 @@ class llr_ref_model;
     credits = 0;
     mesh_outstanding = 0;
     credits_granted = 0;
+    init_succeeded = 0;
+    drain_owed = 1;
+    drain_active = 0;
+    drain_start = 0;
+    drain_lo = DRAIN_RESET;
+    drain_hi = DRAIN_RESET;
     for (int c = 0; c < COUNTERS; c++) begin
       count_lo[c] = 0;
       count_hi[c] = 0;
@@ -287,9 +306,23 @@ class llr_ref_model;
     need_first = 1;
     replay_ok_upto = -1;
     replay_active = 0;
+    renumber_range = 0;
     rx_expected = 0;
-    credits_granted = 1;
+    init_succeeded = 1;
     irq_must[2] = 1;
+
+    // Start the drain, in which a request still waiting from the initialization is poisoned
+    if (drain_owed) begin
+      drain_active = 1;
+      drain_start = cycle;
+      foreach (pending[i]) begin
+        if (pending[i].request) begin
+          pending[i].may_drop = 1;
+          pending[i].must_drop = 1;
+          requests[pending[i].request_id].may_poison = 1;
+        end
+      end
+    end
   endfunction
 
   // Start initialization. A flit still arriving then may be handled as on an up link.
@@ -305,7 +338,31 @@ class llr_ref_model;
     state = ST_DOWN;
     down_cycle = cycle;
     irq_may[0] = 1;
+    if (!init_succeeded) credits_granted = 1;
     mark_pending_dropped();
+  endfunction
+
+  // Drain after the first successful initialization
+
+  // Find whether the unit is surely draining at a cycle. It starts a few cycles after the
+  // model, and a DRAIN write in flight leaves the length between two values.
+  function bit drain_must(longint cycle);
+    return drain_active && cycle >= drain_start + 10 && cycle < drain_start + longint'(drain_lo) - 2;
+  endfunction
+
+  // Find whether the unit may be draining at a cycle
+  function bit drain_may(longint cycle);
+    return drain_active && cycle < drain_start + longint'(drain_hi) + 10;
+  endfunction
+
+  // Grant the credits once the interval may have ended, and close it once it surely has
+  function void drain_tick(longint cycle);
+    if (!drain_active) return;
+    if (!credits_granted && cycle + 2 >= drain_start + longint'(drain_lo)) credits_granted = 1;
+    if (cycle >= drain_start + longint'(drain_hi) + 10) begin
+      drain_active = 0;
+      drain_owed = 0;
+    end
   endfunction
 
   // Cut the flit in progress and expect a replay
@@ -334,6 +391,8 @@ class llr_ref_model;
     upper = next_upper;
     failed = next_failed;
     far_number = oldest;
+    replay_floor = oldest;
+    renumber_range = 1;
     up_cycle = cycle;
     irq_must[1] = 1;
   endfunction
@@ -356,6 +415,14 @@ class llr_ref_model;
     state = ST_DOWN;
     down_cycle = cycle;
     irq_must[0] = 1;
+    renumber_range = 0;
+
+    // End the drain, which starts the credits if they are still held back
+    if (drain_active) begin
+      drain_active = 0;
+      credits_granted = 1;
+    end
+
     // Forget the generation of free entries when a request in the transmit path may hold one the far die never saw
     foreach (pending[i]) begin
       if (pending[i].request) begin
@@ -393,6 +460,8 @@ class llr_ref_model;
     it.request = f[1:0] == 2'd1;
     it.may_drop = state == ST_DOWN || state == ST_INIT || cycle <= up_cycle + 3;
     it.must_drop = state == ST_DOWN && cycle > down_cycle + 3;
+    if (it.request && drain_may(cycle)) it.may_drop = 1;
+    if (it.request && drain_must(cycle) && cycle + 30 < drain_start + longint'(drain_lo)) it.must_drop = 1;
     it.request_id = -1;
     it.beat_cycle = '0;
     it.beat_cycle[0] = 32'(cycle);
@@ -462,6 +531,12 @@ class llr_ref_model;
     while (pending.size() > 0) begin
       sent_t head = pending[0];
       if (!head.must_drop && tx_match(head, f)) break;
+      if (head.must_drop && tx_match(head, f)) begin
+        if (head.request) fail($sformatf("flit %0d, a request (header %h), sent to the far die although it must be poisoned", number, f[63:0]));
+        else fail($sformatf("flit %0d (header %h) sent to the far die although it must be dropped", number, f[63:0]));
+        void'(pending.pop_front());
+        return 0;
+      end
       if (!head.may_drop) begin
         fail($sformatf("flit %0d (kind %0d, header %h) is not the next flit from the mesh stop (header %h)",
                        number, f[1:0], f[63:0], head.flit[63:0]));
@@ -516,6 +591,23 @@ class llr_ref_model;
     return 1;
   endfunction
 
+  // Check adp_tx_seq of a transfer. The replay after a retrain may start at any flit from the
+  // oldest unacknowledged one at the PHY answer up to the oldest one now, because an acknowledge
+  // that arrives while the replay starts may or may not move it.
+  function void tx_number(logic [7:0] seq, bit flit_start);
+    if (flit_start && renumber_range) begin
+      int number = replay_floor + int'(8'(seq - 8'(replay_floor)));
+      renumber_range = 0;
+      if (number > oldest)
+        fail($sformatf("replay after a retrain starts at flit %0d, expected %0d to %0d", number, replay_floor, oldest));
+      else
+        far_number = number;
+      if (number < oldest) replays_from_acknowledged++;
+    end
+    if (seq != 8'(far_number))
+      fail($sformatf("transfer of flit %0d carries adp_tx_seq %0d", far_number, seq));
+  endfunction
+
   // Apply an acknowledge; valid numbers name a flit sent whole and not yet acknowledged
   function bit ack(logic [7:0] s);
     int d = seq_offset(s);
@@ -536,6 +628,7 @@ class llr_ref_model;
       oldest = oldest + d;
       cut();
       far_number = oldest;
+      renumber_range = 0;
       count(C_RETRY);
       return 1;
     end
@@ -547,21 +640,23 @@ class llr_ref_model;
 
   // Receive path
 
-  // Take a whole flit from the far die and decide what the mesh stop should get
-  function void rx_complete(logic [7:0] seq, flit_t f);
+  // Take a whole flit from the far die and decide what the mesh stop should get. A flit whose
+  // beat 0 came while the link was down or initializing may be taken or dropped.
+  function void rx_complete(logic [7:0] seq, flit_t f, bit stale, bit started_live, longint cycle);
     received_t it;
-    if (state != ST_UP) begin
-      // Let a flit offered while the link is not up be taken or dropped
-      it.flit = f;
-      it.completion = 0;
-      it.must_drop = 0;
+    it.flit = f;
+    it.completion = 0;
+    it.must_drop = 0;
+    it.maybe_drop = 0;
+    it.request_id = -1;
+    it.entry = -1;
+    if (!started_live) begin
       it.maybe_drop = 1;
-      it.request_id = -1;
-      it.entry = -1;
       deliver.push_back(it);
       count_hi[C_DROP]++;
       return;
     end
+
     // Drop a flit of another number
     if (seq != 8'(rx_expected)) begin
       count(C_DROP);
@@ -569,18 +664,31 @@ class llr_ref_model;
     end
     rx_expected++;
     flits_received++;
-    it.flit = f;
-    it.completion = 0;
-    it.must_drop = 0;
-    it.maybe_drop = 0;
-    it.request_id = -1;
-    it.entry = -1;
+
     // Restore the header of a completion that matches its entry, else drop it as stale
     if (f[1:0] == 2'd2) begin
       logic [11:0] tag = f[15:4];
       int entry = int'(tag[6:0]);
       int gen = int'(tag[8:7]);
-      if (tag[11:9] == 3'b000 && entry < OT_ENTRIES && entry_request[entry] >= 0 && entry_gen[entry] == gen) begin
+      if (stale || drain_may(cycle) || tag[11:9] != 3'b000 || entry >= OT_ENTRIES) begin
+        it.must_drop = 1;
+      end else if (state == ST_DOWN) begin
+        // Let a completion that finishes after the loss race with the table walk
+        int id = -1;
+        foreach (requests[r])
+          if (requests[r].state == RQ_SENT && requests[r].may_poison && !requests[r].completion_in_flight
+              && requests[r].entry == entry && requests[r].gen == gen) id = r;
+        if (id < 0) it.must_drop = 1;
+        else begin
+          it.completion = 1;
+          it.maybe_drop = 1;
+          it.request_id = id;
+          it.entry = entry;
+          it.flit[31:4] = requests[id].header[31:4];
+          requests[id].completion_in_flight = 1;
+          entry_gen[entry] = -1;
+        end
+      end else if (entry_request[entry] >= 0 && entry_gen[entry] == gen) begin
         int id = entry_request[entry];
         it.completion = 1;
         it.request_id = id;
@@ -692,7 +800,8 @@ class llr_ref_model;
   function void credit_pulse();
     int slack = 0;
     if (!credits_granted) begin
-      fail("request credit returned before the link was first initialized");
+      if (drain_active) fail("request credit returned during the drain after the first initialization");
+      else fail("request credit returned before the first initialization ended");
       return;
     end
     credits++;
@@ -700,6 +809,14 @@ class llr_ref_model;
     if (credits > OT_ENTRIES) fail($sformatf("mesh stop holds %0d credits", credits));
     if (credits + mesh_outstanding > OT_ENTRIES + slack)
       fail($sformatf("credits %0d plus outstanding requests %0d exceed the table", credits, mesh_outstanding));
+  endfunction
+
+  // Count the requests sent to the far die that the table walk has yet to answer
+  function int walk_waiting();
+    int n = 0;
+    foreach (requests[id])
+      if (requests[id].state == RQ_SENT && requests[id].may_poison && !requests[id].completion_in_flight) n++;
+    return n;
   endfunction
 
   // Count the requests the unit still has to answer
