@@ -3,9 +3,7 @@
 -- Sizes
 --
 -- A flit has 2 beats, the retry buffer holds 2 flits and sequence numbers run
--- modulo 4. VARIANT other than 0 breaks the model on purpose: 1 keeps the
--- output and skid registers through a retrain, 2 lets the flit in progress
--- finish before a retry takes effect.
+-- modulo 4.
 const
   SEQS: 4;
   WINDOW: 2;
@@ -13,6 +11,10 @@ const
   SLOTS: 4;
   RETRY_BOUND: 7;
   LATENCY_BOUND: 5;
+
+  -- Broken rules, each of which must fail
+  KEEP_OUTPUT_ON_RETRAIN: 1;
+  FINISH_CUT_FLIT: 2;
   VARIANT: 0;
 
 type
@@ -284,7 +286,7 @@ begin
 
   -- Outputs of the cycle
   acting := retry_valid | error_valid;
-  if VARIANT = 2 & retry_valid & !error_valid & progress > 0 then
+  if VARIANT = FINISH_CUT_FLIT & retry_valid & !error_valid & progress > 0 then
     acting := false;
   end;
   offered := output.full & link = UP & !acting;
@@ -446,7 +448,7 @@ begin
     undefine retry_seq;
   end;
   if error_valid then
-    flush(VARIANT = 1);
+    flush(VARIANT = KEEP_OUTPUT_ON_RETRAIN);
     error_valid := false;
     link := RETRAIN;
     retry_watch := false;
