@@ -12,7 +12,7 @@ The receive side of the mesh stop must never wait on its transmit side. While a 
 
 A core reset ends every transaction in flight without a completion. You must therefore reset the mesh stop together with the unit, or the mesh stop must time out its own requests. For ``DRAIN`` cycles after the first successful initialization that follows a core reset, completions from the far die are dropped, and requests are completed at once with poison.
 
-The far die must send every completion for a request that it received before an initialization within ``DRAIN`` cycles after the link is up again. The reset value of 4096 cycles gives it 3.6 us. If your far die can take longer, write a larger value to ``DRAIN`` during the initialization. A completion that arrives later can match an entry that a new request has taken.
+Every completion that the far die sends for a request that it received before an initialization must reach this unit within ``DRAIN`` cycles after the link is up again, including any replay after a retrain. The reset value of 4096 cycles gives it 3.6 us. If your far die can take longer, write a larger value to ``DRAIN`` during the initialization. A completion that arrives later can match an entry that a new request has taken.
 
 Adapter
 -------

@@ -457,9 +457,9 @@ A link comes up only through initialization. After a core reset the unit initial
 
 To initialize, the unit raises ``adpL_phy_req`` with kind 1 and enters ``INIT``. On success, both ends restart their sequence numbers at 0, the retry buffer is empty, a partly received flit is discarded, the receive side expects 0, the failed-lane map is cleared, the link is at full width, and the link enters ``UP``. On failure or time-out the link returns to ``DOWN``, and software can revive it again.
 
-When the far end asks for initialization (``adpL_phy_far_init``), the unit answers with an initialization of its own. If the link is ``UP``, it is first taken down as for a lost link (interrupt event 0 and the table walk), and the unit raises ``adpL_phy_req`` with kind 1 once the walk has finished. The transmit side stops as for an error report, and the adapter must discard transfers from the edge after it samples ``adpL_phy_far_init`` up to the initialization. In ``REPAIR`` or ``DEGRADE`` the request is held until the PHY has answered the retrain, and the link is then taken down and initialized in the same way, whatever the answer. In ``DOWN`` the unit initializes once any walk has finished, if ``CTRL.enable`` is set, and in ``INIT`` the request is ignored. The adapter must not complete the far end's initialization before this unit raises its own request with kind 1, so that both ends have emptied their buffers and poisoned their outstanding requests before the sequence numbers restart.
+When the far end asks for initialization (``adpL_phy_far_init``), the unit answers with an initialization of its own. If the link is ``UP``, it is first taken down as for a lost link (interrupt event 0 and the table walk), and the unit raises ``adpL_phy_req`` with kind 1 once the walk has finished. The transmit side stops as for an error report, and the adapter must discard transfers from the edge after it samples ``adpL_phy_far_init`` up to the initialization. In ``REPAIR`` or ``DEGRADE`` the request is held until the PHY has answered the retrain, and the link is then taken down and initialized in the same way, whatever the answer. In ``DOWN`` the unit initializes once any walk has finished, if ``CTRL.enable`` is set, and in ``INIT`` the request is ignored. The adapter must not complete the far end's initialization before this unit raises its own request with kind 1, so that both ends have emptied their buffers and poisoned their outstanding requests before the sequence numbers restart. It completes an initialization at both ends together, and carries no flit before both are done, because no retry would ever ask again for a flit that an end still initializing had dropped.
 
-The far die may still answer requests that a core reset of this unit forgot, and its answers can carry link tags that new requests use again. Therefore the first successful initialization after a core reset is followed by a drain interval of ``DRAIN`` cycles, during which ``STATE.draining`` is set. Every completion from the far die is dropped and counted in ``STALE_COUNT``. The interval runs on through a retrain. Until it has ended, every request from the mesh stop is completed at once with poison, as on a down link, also while the link is initializing. Such requests can arrive only if the first initialization had failed, because the credits start when the interval ends. A write to ``DRAIN`` during the interval takes effect at once. The far die must send every completion for a request that it received before an initialization within ``DRAIN`` cycles after the link is up again, which is 3.6 us with the reset value. A link that goes down during the interval ends it, and the interval runs again after the next successful initialization.
+The far die may still answer requests that a core reset of this unit forgot, and its answers can carry link tags that new requests use again. Therefore the first successful initialization after a core reset is followed by a drain interval of ``DRAIN`` cycles, during which ``STATE.draining`` is set. Every completion from the far die is dropped and counted in ``STALE_COUNT``. The interval runs on through a retrain. Until it has ended, every request from the mesh stop is completed at once with poison, as on a down link, also while the link is initializing. Such requests can arrive only if the first initialization had failed or a link loss had ended an earlier interval, because the credits start when the interval ends, or when a loss ends it early. A write to ``DRAIN`` during the interval takes effect at once. Every completion that the far die sends for a request that it received before an initialization must reach this unit within ``DRAIN`` cycles after the link is up again, replays after a retrain included. With the reset value that is 3.6 us. A link that goes down during the interval ends it, and the interval runs again after the next successful initialization.
 
 Registers
 ---------
