@@ -42,12 +42,9 @@
       "+test=full",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=credit_init_fail",
-      "+test=replay_late_ack",
-      "+test=rx_partial_loss",
-      "+test=rx_framing",
-      "+test=far_init",
-      "+test=drain"
+      "+test=drain_credits",
+      "+test=rx_partial_flits",
+      "+test=far_init"
     ]
   },
   "spec": "doc/interface.rst",

@@ -344,7 +344,7 @@ module d2d_llr_tb;
   logic        next_done[2];
   logic        next_ok[2];
 
-  // Reporting and random helpers
+  // Reporting and random numbers
 
   // Report a failed check
   function automatic void fail(string msg);
@@ -832,6 +832,14 @@ module d2d_llr_tb;
     end
   endfunction
 
+  // Match a delivered flit with the one cut on receive. A completion reaches the mesh stop with
+  // the tag and requester of its request in bits 31:4, which the model checks on its own.
+  function automatic bit watch_match(int L, flit_t f);
+    flit_t mask = '1;
+    if (watch_flit[L][1:0] == 2'd2) mask[31:4] = '0;
+    return ((f ^ watch_flit[L]) & mask) == '0;
+  endfunction
+
   // Check a flit delivered to the mesh stop, and answer a request from the far die
   function automatic void mesh_deliver_beat(int L);
     llr_ref_model m = model[L];
@@ -842,7 +850,7 @@ module d2d_llr_tb;
     beats_mesh_out[L]++;
     if (delivered_beats[L] == 4) begin
       int kind;
-      if (watch_armed[L] && delivered_flit[L] === watch_flit[L]) watch_seen[L] = 1;
+      if (watch_armed[L] && watch_match(L, delivered_flit[L])) watch_seen[L] = 1;
       foreach (stale_payload[L][i])
         if (!delivered_poison[L] && delivered_flit[L][2047:64] === stale_payload[L][i]) begin
           stale_forwarded[L]++;
@@ -1696,11 +1704,13 @@ module d2d_llr_tb;
     rst_rise_time = $realtime;
   endtask
 
-  // Reset both domains
+  // Reset both domains, away from the clock edge when the core is running
   task automatic reset_all_body();
+    if (rst_n) #(period_ns * 0.3 * 1ns);
     rst_n = 0;
     apb_presetn = 0;
-    rst_fall_time = 0;
+    rst_fall_time = $realtime;
+    quiet_seen = 0;
     repeat (6) @(posedge apb_pclk);
     #2ns;
     apb_presetn = 1;
@@ -2264,14 +2274,53 @@ module d2d_llr_tb;
     if (!condition) fail($sformatf("check not exercised: %s", what));
   endfunction
 
-  // Print what was checked and the verdict
-  task automatic finish_test();
+  // Print what was checked on each link
+  function automatic void report_links();
     for (int L = 0; L < 2; L++) begin
       llr_ref_model m = model[L];
       note($sformatf("link %0d: %0d new flits, %0d resent, %0d received, %0d forwarded, %0d completions, %0d poisoned, %0d stale, %0d latency checks (max %0d), replay offers %0d/%0d (max %0d)",
                      L, m.flits_new, m.flits_resent, m.flits_received, m.flits_forwarded, m.completions, m.poisoned_flits, m.stale_flits,
                      m.latency_checks, m.max_latency, replay_offers_full[L], replay_offers_half[L], replay_wait_max[L]));
     end
+  endfunction
+
+  // Count the parts of a test that runs several in turn
+  int part_count = 0;
+
+  // Start the next part. Every part resets the unit itself, and its traffic and statistics start
+  // from the defaults, so that no part counts what an earlier one did.
+  function automatic void start_part(string what);
+    if (part_count > 0) begin
+      report_links();
+      note($sformatf("part %0d done with %0d errors so far", part_count, total_errors()));
+    end
+    part_count++;
+    set_defaults();
+    for (int L = 0; L < 2; L++) begin
+      model[L].clear_stats();
+      latency_check[L] = 0;
+      far_pause[L] = 0;
+      late_ack_delay[L] = -1;
+      late_acks[L] = 0;
+      late_sent[L] = 0;
+      acks_ahead[L] = 0;
+      replay_offers_full[L] = 0;
+      replay_offers_half[L] = 0;
+      replay_wait_max[L] = 0;
+      timeouts[L] = 0;
+      init_failures[L] = 0;
+      far_inits_fired[L] = 0;
+      strays_taken[L] = 0;
+      restarts_taken[L] = 0;
+      stale_forwarded[L] = 0;
+      far_done[L] = 0;
+    end
+    note($sformatf("part %0d: %s", part_count, what));
+  endfunction
+
+  // Print what was checked and the verdict
+  task automatic finish_test();
+    report_links();
     if (total_errors() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", total_errors());
     $finish;
@@ -3376,7 +3425,12 @@ module d2d_llr_tb;
     note($sformatf("start, seed %0d, clock period %0.6f ns", seed, period_ns));
     case (test_name)
       "workload":   test_workload();
-      "replay":     test_replay();
+      "replay": begin
+        start_part("retries and replays");
+        test_replay();
+        start_part("acknowledges while the replay after a retrain starts");
+        test_replay_late_ack();
+      end
       "repair":     test_repair();
       "poison":     test_poison();
       "core_reset": test_core_reset();
@@ -3384,12 +3438,27 @@ module d2d_llr_tb;
       "full":       test_full();
       "registers":  test_registers();
       "random":     test_random();
-      "credit_init_fail": test_credit_init_fail();
+      "drain_credits": begin
+        start_part("credits after a failed first initialization");
+        test_credit_init_fail();
+        start_part("drain after the first initialization");
+        test_drain();
+      end
+      "rx_partial_flits": begin
+        start_part("flits cut by a retrain or a link loss");
+        test_rx_partial_loss();
+        start_part("flits that break the framing");
+        test_rx_framing();
+      end
+      "far_init":   test_far_init();
+
+      // Parts of the tests above, to run one alone
+      "retries":          test_replay();
       "replay_late_ack":  test_replay_late_ack();
+      "credit_init_fail": test_credit_init_fail();
+      "drain":            test_drain();
       "rx_partial_loss":  test_rx_partial_loss();
       "rx_framing":       test_rx_framing();
-      "far_init":         test_far_init();
-      "drain":            test_drain();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

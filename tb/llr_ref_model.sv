@@ -147,10 +147,16 @@ class llr_ref_model;
     link = link_index;
     next_request_id = 0;
     last_uid = 0;
-    peak_in_use = 0;
     next_half = 0;
     next_upper = 0;
     next_failed = '0;
+    clear_stats();
+    core_reset(0);
+  endfunction
+
+  // Start the statistics again from zero
+  function void clear_stats();
+    peak_in_use = 0;
     flits_new = 0;
     flits_resent = 0;
     flits_received = 0;
@@ -163,7 +169,6 @@ class llr_ref_model;
     walk_poisoned = 0;
     fresh_poisoned = 0;
     replays_from_acknowledged = 0;
-    core_reset(0);
   endfunction
 
   // Report a failed check
