@@ -80,10 +80,50 @@ The last column names the test or run that checks each fix.
      - Each SRAM wrapper has its own behavioural model (``macros/*.sv``), named as the macro's model for sign-off.
      - Every bench run
 
+Second review
+-------------
+
+A second review of the plan worked five more cases through it, after the first layouts. Each case held for the plan as it then stood. The bench run in the last column failed on the RTL of the freeze (commit de52f29) and passes on the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The first initialization after a core reset fails. Credits came only with a successful initialization, so the mesh stop held none, and a request homed on the lost die could never be sent to get its poisoned completion.
+     - high
+     - ``OT_ENTRIES`` credits once for each core reset, at the end of the drain after the first successful initialization or at once when the first initialization fails. None at later initializations. The mesh stop clears its credits when it is reset.
+     - ``test=drain_credits``
+   * - S2
+     - After a retrain the unit chooses the first replayed flit, but the adapter numbered flits itself. An acknowledge that arrives while the replay starts moved the adapter's oldest flit, so a replayed flit went out under a later number with a good CRC.
+     - high
+     - New output ``adpL_tx_seq`` with the flit's number on every transfer. The adapter must use it.
+     - ``test=replay``
+   * - S3
+     - A link loss while a flit was partly received rolled the flit back, though the adapter may already have acknowledged it. The far die then replayed from the next flit, and every later flit was dropped as ahead of a gap.
+     - high
+     - The adapter finishes every flit that it has started, across a retrain or a loss, and marks beat 0 with the new input ``adpL_rx_first``. Only an initialization discards a partial flit. Framing errors are dropped and counted.
+     - ``test=rx_partial_flits``
+   * - S4
+     - One die initializes a link that the other still holds up. The other die never went down, so its outstanding requests were never answered, and it could keep its old sequence numbers.
+     - high
+     - New input ``adpL_phy_far_init``. The unit takes an up link down, walks its table and then initializes. The adapter completes the far end's initialization only after that.
+     - ``test=far_init``
+   * - S5
+     - The drain interval after a core reset ran while the link was still training, so an answer to a forgotten request arrived after it and matched a reused entry of generation 0.
+     - high
+     - The drain follows the first successful initialization after a core reset, drops completions, completes requests at once with poison and ends before the credits start. The far die's answer time that ``DRAIN`` covers is stated in the integration notes.
+     - ``test=drain_credits``
+
 Protocol model findings
 -----------------------
 
-The two protocol models (``make model``) were run before the transmit and receive RTL was written. Each broken variant and each counterexample below was seen to fail in the model, and the table gives the bench run that covers the same case at the ports.
+The two protocol models (``make model``) were run before the transmit and receive RTL was written, and the message model was extended for the second review before the RTL was changed for it. Each broken variant and each counterexample below was seen to fail in the model, and the table gives the bench run that covers the same case at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -95,9 +135,33 @@ The two protocol models (``make model``) were run before the transmit and receiv
    * - Requests without credits: both tables full, each die's next request stalls ahead of a completion for the other (R3)
      - Credits kept, as in the plan
      - ``test=full``
-   * - Drain after a core reset shorter than the far die's answer time: an old completion matches a reused entry (R6)
+   * - Drain shorter than the far die's answer time: an old completion matches a reused entry (R6)
      - ``DRAIN`` register, as in the plan
      - ``test=core_reset``
+   * - Credits returned at every initialization: the mesh stop holds twice ``OT_ENTRIES`` after a revival (S1)
+     - Credits once for each core reset
+     - ``test=drain_credits``
+   * - Credits only at the first successful initialization: a link that never comes up leaves its requests unanswered (S1)
+     - Credits also when the first initialization fails
+     - ``test=drain_credits``
+   * - Adapter numbering by its own count: after a retrain an old flit is accepted under a new number (S2)
+     - ``adpL_tx_seq``
+     - ``test=replay``
+   * - Receive rollback: a flit acknowledged at its first beat is discarded by a retrain after the sender has freed it (S3)
+     - No rollback, the adapter finishes a started flit
+     - ``test=rx_partial_flits``
+   * - No far-end initialization: after a core reset of one die the other stays up with its old numbers (S4)
+     - ``adpL_phy_far_init``
+     - ``test=far_init``
+   * - Drain before initialization: an answer held in the far die's transmit path during initialization matches the reused entry (S5)
+     - Drain after the first successful initialization
+     - ``test=drain_credits``
+   * - A stale completion sent inside the drain, lost, and replayed after it
+     - The drain bound counts arrival, replays included (Interface specification, section Link bring-up)
+     - None: the bench's far die answers well inside the drain, so this rests on the far die
+   * - One end comes up before the other and drops flits 0 and 1, and nothing asks for them again
+     - The adapter completes an initialization at both ends together
+     - None: the bench's adapter completes both ends at once
    * - No generation check: a completion waiting in the receive buffer reaches the entry's next owner after a revival (R5)
      - Generations, as in the plan
      - ``test=poison``
