@@ -34,7 +34,7 @@ Core reset alone
 
 While the core domain is in reset, every ``valid`` and ``ready`` output of the stream ports is low, ``meshL_tx_credit``, ``adpL_phy_req`` and ``irq`` are low, and no transfer is accepted. The ready outputs fall at the same clock edge at which the logic behind them enters reset. A core reset ends every transaction in flight. The outstanding tables are cleared without completions, the retry and receive buffers are emptied, every register of the core returns to its reset value, and both links are down until they are initialized again (see `Link bring-up`_).
 
-An APB access to any register while the core domain is in reset ends with ``apb_pslverr`` high and has no effect. An access whose setup phase falls within 4 ``apb_pclk`` cycles after ``rst_n`` rises may end either way (an error with no effect, or a normal completion), and the order of the two events is free. Every later access completes normally. The APB front end keeps running through a core reset.
+An APB access to any register while the core domain is in reset ends with ``apb_pslverr`` high and has no effect. An access that is in progress when ``rst_n`` falls ends within 10 ``apb_pclk`` cycles of the fall, if ``rst_n`` stays low that long, either with an error and no effect or normally. An access whose setup phase falls within 4 ``apb_pclk`` cycles after ``rst_n`` rises may end either way (an error with no effect, or a normal completion), and the order of the two events is free. Every later access completes normally. The APB front end keeps running through a core reset.
 
 APB reset alone
 ~~~~~~~~~~~~~~~

@@ -28,6 +28,8 @@ module d2d_llr_tb;
   localparam int ST_DOWN    = 0;
   localparam int ST_INIT    = 1;
   localparam int ST_UP      = 2;
+  localparam int ST_REPAIR  = 3;
+  localparam int ST_DEGRADE = 4;
 
   localparam int PHY_FAIL   = 0;
   localparam int PHY_OK     = 1;
@@ -155,6 +157,7 @@ module d2d_llr_tb;
   longint release_cycle;
   realtime rst_fall_time = -1.0e9;
   realtime rst_rise_time = -1.0e9;
+  realtime apb_done_time;
   bit     quiet_seen;
 
   // Register model
@@ -1507,6 +1510,7 @@ module d2d_llr_tb;
     end
     rdata = apb_prdata;
     error = apb_pslverr;
+    apb_done_time = $realtime;
     @(negedge apb_pclk);
     apb_psel = 0;
     apb_penable = 0;
@@ -2519,6 +2523,9 @@ module d2d_llr_tb;
   // Retrain around failed lanes
   task automatic test_repair();
     logic [67:0] lanes;
+    logic [31:0] v;
+    int degrade_reads = 0;
+    int up_reads = 0;
     power_on();
     for (int L = 0; L < 2; L++) begin
       phy_delay_min[L] = 10;
@@ -2558,6 +2565,26 @@ module d2d_llr_tb;
     wait_cycles(300);
     check_lanes(0);
     check_lanes(1);
+
+    // Read STATE while a degrade ends, the PHY answering one cycle later each time.
+    // The read and the report start at the same apb_pclk edge, so the read samples STATE at a
+    // fixed point and the sweep moves the end of the retrain across it.
+    for (int delay = 4; delay <= 24; delay++) begin
+      phy_plan[0].push_back('{PHY_OK, delay});
+      @(negedge apb_pclk);
+      fork
+        reg_read(A_STATE, v);
+        report_error(0, random_lanes(6, 0, 31));
+      join
+      if (v[2:0] == 3'(ST_DEGRADE)) degrade_reads++;
+      else if (v[2:0] == 3'(ST_UP)) up_reads++;
+      else if (v[2:0] != 3'(ST_REPAIR)) fail($sformatf("link 0: STATE code %0d while a degrade ends (STATE %h)", v[2:0], v));
+      wait_state(0, ST_UP, 200, "degrade under a STATE read");
+      wait_cycles(40);
+    end
+    note($sformatf("link 0: STATE read %0d times as DEGRADE and %0d times as UP while a degrade ended", degrade_reads, up_reads));
+    require(degrade_reads > 0 && up_reads > 0, "STATE read on both sides of the end of a degrade");
+    check_lanes(0);
 
     // Report an error and send a retry while retraining, both ignored
     for (int L = 0; L < 2; L++) phy_delay_min[L] = 40;
@@ -2674,6 +2701,7 @@ module d2d_llr_tb;
     bit error;
     bit aborted;
     int expect_kind;
+    int refused = 0;
     power_on();
     for (int L = 0; L < 2; L++) begin
       mesh_ready_pct[L] = 70;
@@ -2730,6 +2758,39 @@ module d2d_llr_tb;
     check_draining(1, 1);
     wait_credits(0, llr_ref_model::OT_ENTRIES, int'(reg_drain) + 300);
     wait_cycles(500);
+    quiesce();
+    check_all_regs();
+
+    // Pull rst_n low as a write starts, a little later each time, and hold it for 360 cycles.
+    // The write either reaches the core first or is caught in flight, and the reset must end
+    // it either way before rst_n rises.
+    for (int step = 0; step < 18; step++) begin
+      fork
+        apb_access(1, A_IRQ_MASK, 32'h0F0F, v, error, aborted, expect_kind);
+        begin
+          wait (apb_psel);
+          #((0.2 + 0.5 * step) * 1ns);
+          rst_n = 0;
+          rst_fall_time = $realtime;
+          quiet_seen = 0;
+          repeat (360) @(posedge clk);
+          #(period_ns * 0.3 * 1ns);
+          rst_n = 1;
+          rst_rise_time = $realtime;
+        end
+      join
+      if (aborted) fail("write at a core reset aborted");
+      else if (apb_done_time > rst_rise_time)
+        fail($sformatf("write caught by a core reset still open when rst_n rose 360 cycles later, ended %0.1f ns after",
+                       apb_done_time - rst_rise_time));
+      else if (error) refused++;
+      for (int L = 0; L < 2; L++) wait_state(L, ST_UP, 400, "initialization after core reset");
+      wait_cycles(60);
+      reg_expect(A_IRQ_MASK, 32'h0);
+    end
+    note($sformatf("%0d of 18 writes caught by a core reset ended with an error during the reset", refused));
+    require(refused > 0, "write ended by a core reset");
+    for (int L = 0; L < 2; L++) wait_credits(L, llr_ref_model::OT_ENTRIES, int'(reg_drain) + 300);
     quiesce();
     check_all_regs();
   endtask
