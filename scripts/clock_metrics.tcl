@@ -239,6 +239,75 @@ measure "SRAM offset" {
     }
 }
 
+# Spread of the port registers around the mean flop arrival
+# A port register is a flop of clk reached from a port through buffers alone, at its data input or its output.
+set port_register_limit 35.0
+set constant_ports {clk apb_pclk rst_n apb_presetn test_mode scan_en}
+proc buffered_flops {net direction} {
+    set found {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {$direction eq "in" && [$iterm isInputSignal]} {
+                if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                    lappend found "[$inst getName]/CLK"
+                } elseif {[is_buffer $master]} {
+                    set output [$inst findITerm Y]
+                    if {[$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+                if {[$master isSequential]} {
+                    lappend found "[$inst getName]/CLK"
+                } elseif {[is_buffer $master]} {
+                    set input [$inst findITerm A]
+                    if {[$input getNet] ne "NULL"} {
+                        lappend queue [$input getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+measure "port registers" {
+    set flop_mean [mean $flop_late]
+    set port_pins {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[lsearch -exact $constant_ports $name] >= 0 || [$bterm getNet] eq "NULL"} continue
+        set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+        foreach pin [buffered_flops [$bterm getNet] $direction] {
+            if {[dict exists $late $pin]} {
+                dict set port_pins $pin 1
+            }
+        }
+    }
+    if {![dict size $port_pins]} {
+        result 0 "no port register found on $clock_port"
+    } else {
+        set worst 0.0
+        set worst_pin ""
+        foreach pin [dict keys $port_pins] {
+            foreach value [list [dict get $late $pin] [dict get $early $pin]] {
+                if {abs($value - $flop_mean) > $worst} {
+                    set worst [expr {abs($value - $flop_mean)}]
+                    set worst_pin $pin
+                }
+            }
+        }
+        result [expr {$worst <= $port_register_limit}] [format "port registers within %.1f ps of the mean flop arrival %.1f ps (worst %s), %d registers, limit %.0f ps" $worst $flop_mean $worst_pin [dict size $port_pins] $port_register_limit]
+    }
+}
+
 # Utilization of the core by every instance
 measure "utilization" {
     set core [$block getCoreArea]
