@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design at the specification's clock. Slack is at the slow corner with 5% derates and the 27 ps setup uncertainty, in the functional mode. At placement the clocks are ideal and no timing repair has run yet. After routing, slack is the flow's own on extracted wires with propagated clocks, hold is the worse of the slow and the fast corner, and each record gives what sign-off found. Overflow and DRC count are blank until the design is routed. Area is the placed cell area reported by the placer, taps included and macros excluded, and the cell count leaves out macros, taps and end caps.
+Each row is one run of the flow on the full design at the specification's clock. Slack is at the slow corner with 5% derates and the 27 ps setup uncertainty, in the functional mode. At placement the clocks are ideal and no timing repair has run yet. After routing, slack is the flow's own on extracted wires with propagated clocks, hold is the worse of the slow and the fast corner, and each record gives what sign-off found. Overflow and DRC count are blank until the design is routed. Area is the design area that the flow reports, with cells, taps and macros, and the cell count leaves out macros, taps, end caps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,13 @@ Each row is one run of the flow on the full design at the specification's clock.
      - not run
      -
      - 36,268
+   * - `route-04 <route-04.rst>`_
+     - 4fba900
+     - GDS, whole sign-off
+     - 31.9
+     - 0.0
+     - 13.6
+     - 0
+     - 0
+     - 78,222
+     - 36,224
