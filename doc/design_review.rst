@@ -53,7 +53,7 @@ The last column names the test or run that checks each fix.
      - The macro row draws about 3.3 W/mm2. With one feed point per bump on a 50 um grid, the static drop over the row comes to about 5%, against 3%.
      - medium
      - Each bump is a 16 um pad that feeds every M9 strap beneath it. The straps are denser over the macro row, and the row's drop is budgeted at 2.5%.
-     - IR-drop check of the whole sign-off, not yet measured (run route-02 had no workload activity)
+     - IR-drop check of the whole sign-off, run route-04: not met (24.93% VDD, 26.46% VSS, estimate). SRAMs that no pad-fed M9 strap crosses draw their current through the rails. The fix still needs an M8 path between the SRAMs, and the finding stays open in ``signoff/pending``
    * - R9
      - In R0 or MY the read pins of a 64x256 SRAM are at its south end with the write pins above them. About 1,024 nets of each pair then cross in a pin channel of about 12 um, which holds about 750 vertical tracks.
      - medium
@@ -63,7 +63,7 @@ The last column names the test or run that checks each fix.
      - Sign-off holds each port register within 44 ps of the mean clock arrival, so a tree that meets 80 ps of skew can still fail. A port then has about 445 ps inside the block, not 506.
      - medium
      - Port registers are held within 35 ps of the mean, and the port budgets are restated with the window and the clock OCV.
-     - Whole sign-off of run route-02: clock checks passed, port registers within 18.9 ps of the mean in ``func`` at SS
+     - Clock checks of the whole sign-off and the own clock script, run route-04: port registers within 15.5 ps of the mean in ``func`` at SS (sign-off) and 23.9 ps (own script), skew 54.1 ps
    * - R11
      - Each outstanding entry costs about ten cells, so raising ``OT_ENTRIES`` from 64 to 80 adds a few hundred cells and cannot close a gap to 49,000.
      - medium
