@@ -83,7 +83,7 @@ The last column names the test or run that checks each fix.
 Second review
 -------------
 
-A second review of the plan worked five more cases through it, after the first layouts. Each case held for the plan as it then stood. The bench run in the last column failed on the RTL of the freeze (commit de52f29) and passes on the changed RTL.
+A second review of the plan worked five more cases through it, after the first layouts. Each case held for the plan as it then stood. Each case has a test of its own (``credit_init_fail``, ``replay_late_ack``, ``rx_partial_loss`` with ``rx_framing``, ``far_init`` and ``drain``), which failed on the RTL of the freeze (commit de52f29) and passes on the changed RTL. The tests run inside the bench runs named in the last column, and each can also be run alone.
 
 .. list-table::
    :header-rows: 1

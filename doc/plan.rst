@@ -373,6 +373,8 @@ Rails on M1 and M2 follow the rows. Straps on M8 and M9 carry both supplies, and
 
 The supply enters at the bumps. Each 50 x 50 um cell has a 16 um pad for each rail, and each pad feeds every M9 strap beneath it. Static drop is limited to 3% per rail (19 mV at 0.63 V) at the power of the sustained workload, with 6 mW for each 256x128 or 64x256 macro and 3 mW for each 128x64. The macros draw 16 x 6 + 2 x 3 = 102 mW. Over the macro row and its channels, about 30,700 um2, that is about 3.3 W/mm2, against about 2 W/mm2 over the whole core. The straps are therefore denser over the row, and its drop is budgeted at 2.5%.
 
+The M9 straps run across the strip at a pitch of 10.8 um for each rail, so only the straps that lie under a pad of their rail are fed, about one in three. An SRAM that no fed strap of a rail crosses would draw that rail's current through the thin M2 rails of the rows beside it. The first whole run (route-04) read 24.93% on VDD and 26.46% on VSS there, and no offset of the bump grid reaches every SRAM. The grid therefore joins the SRAMs of each link on M8. The macro grid of each SRAM master places its M8 straps at the same heights as those over the retry SRAMs. Every strap continues across the 4 um gaps between pairs, which hold no rows, and chosen straps of each net cross the pin channels and the centre, at heights in the bump rows. An M8 strap blocks the stacks of the rails beneath it, so the rows under a channel bridge and 0.3 um beside it are removed, 2.3% of the row length. The table SRAMs draw as much as the larger SRAMs from a quarter of their area, and their M5 straps are at half the pitch.
+
 In a hierarchy the IR-drop limit is shared between the levels, because their drops add. This block is one level and takes the whole 3% per rail, counted from the bump pads down to the cell rails. Any drop above the pads belongs to the chip's budget, which must allow for this 3% on top.
 
 SLVT cells are limited to 32% of the cells.
