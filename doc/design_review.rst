@@ -53,7 +53,7 @@ The last column names the test or run that checks each fix.
      - The macro row draws about 3.3 W/mm2. With one feed point per bump on a 50 um grid, the static drop over the row comes to about 5%, against 3%.
      - medium
      - Each bump is a 16 um pad that feeds every M9 strap beneath it. The straps are denser over the macro row, and the row's drop is budgeted at 2.5%.
-     - IR-drop check of the whole sign-off, run route-04: not met (24.93% VDD, 26.46% VSS, estimate). SRAMs that no pad-fed M9 strap crosses draw their current through the rails. The fix still needs an M8 path between the SRAMs, and the finding stays open in ``signoff/pending``
+     - IR-drop check of the whole sign-off: route-04 missed (24.93% VDD, 26.46% VSS), because SRAMs that no pad-fed M9 strap crosses drew their current through the rails. With M8 bridges along the macro row, route-05 read 2.66% VDD and 2.56% VSS, every SRAM under 2.5% (estimates, typical-only SRAM views)
    * - R9
      - In R0 or MY the read pins of a 64x256 SRAM are at its south end with the write pins above them. About 1,024 nets of each pair then cross in a pin channel of about 12 um, which holds about 750 vertical tracks.
      - medium

@@ -86,3 +86,13 @@ Each row is one run of the flow on the full design at the specification's clock.
      - 0
      - 78,222
      - 36,224
+   * - `route-05 <route-05.rst>`_
+     - f2ea5be
+     - GDS, whole sign-off
+     - 96.8
+     - 0.0
+     - 5.2
+     - 0
+     - 0
+     - 77,294
+     - 36,166
