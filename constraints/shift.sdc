@@ -23,71 +23,64 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64}]
 
 # Port budgets count from the mean clock arrival at the registers
+# While shifting, every port has half the 10 ns shift period each way, against the clock of its registers.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set registers [at_mean_arrival apb_pclk]
+set shift_budget 5000
 
 # Test ports, the last scan chain on the APB clock
-set_input_delay {*}$core -max 356 [get_ports {test_mode scan_en}]
-set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in scan_in\[$chain\]
     lappend core_scan_out scan_out\[$chain\]
 }
-set_input_delay {*}$core -max 356 [get_ports $core_scan_in]
-set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 356 [get_ports $core_scan_out]
-set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$registers -max 356 [get_ports {scan_in[15]}]
-set_input_delay {*}$registers -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$registers -max 356 [get_ports {scan_out[15]}]
-set_output_delay {*}$registers -min 0 [get_ports {scan_out[15]}]
+set core_inputs [get_ports [concat {test_mode scan_en} $core_scan_in]]
+set core_outputs [get_ports $core_scan_out]
+set apb_inputs [get_ports {scan_in[15]}]
+set apb_outputs [get_ports {scan_out[15]}]
 
 # Adapter, both links
-set adapter_inputs [get_ports {adp*_tx_ready adp*_rx_valid adp*_rx_data* adp*_rx_seq* adp*_rx_first adp*_ack_* adp*_retry_* adp*_err_* adp*_phy_done adp*_phy_ok adp*_phy_far_init}]
-set_input_delay {*}$core -max 356 $adapter_inputs
-set_input_delay {*}$core -min 0 $adapter_inputs
-
-set adapter_outputs [get_ports {adp*_tx_valid adp*_tx_lanes* adp*_tx_first adp*_tx_replay adp*_tx_seq* adp*_rx_ready adp*_phy_req adp*_phy_kind* adp*_phy_half}]
-set_output_delay {*}$core -max 356 $adapter_outputs
-set_output_delay {*}$core -min 0 $adapter_outputs
+lappend core_inputs {*}[get_ports {adp*_tx_ready adp*_rx_valid adp*_rx_data* adp*_rx_seq* adp*_rx_first adp*_ack_* adp*_retry_* adp*_err_* adp*_phy_done adp*_phy_ok adp*_phy_far_init}]
+lappend core_outputs {*}[get_ports {adp*_tx_valid adp*_tx_lanes* adp*_tx_first adp*_tx_replay adp*_tx_seq* adp*_rx_ready adp*_phy_req adp*_phy_kind* adp*_phy_half}]
 
 # Mesh stop, both links
-set mesh_inputs [get_ports {mesh*_tx_valid mesh*_tx_data* mesh*_rx_ready}]
-set_input_delay {*}$core -max 400 $mesh_inputs
-set_input_delay {*}$core -min 0 $mesh_inputs
-
-set mesh_outputs [get_ports {mesh*_tx_ready mesh*_tx_credit mesh*_rx_valid mesh*_rx_data* mesh*_rx_poison}]
-set_output_delay {*}$core -max 400 $mesh_outputs
-set_output_delay {*}$core -min 0 $mesh_outputs
+lappend core_inputs {*}[get_ports {mesh*_tx_valid mesh*_tx_data* mesh*_rx_ready}]
+lappend core_outputs {*}[get_ports {mesh*_tx_ready mesh*_tx_credit mesh*_rx_valid mesh*_rx_data* mesh*_rx_poison}]
 
 # Interrupt
-set_output_delay {*}$core -max 356 [get_ports irq]
-set_output_delay {*}$core -min 0 [get_ports irq]
+lappend core_outputs {*}[get_ports irq]
 
 # APB
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay {*}$registers -max 5000 $apb_inputs
-set_input_delay {*}$registers -min 0 $apb_inputs
-
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay {*}$registers -max 5000 $apb_outputs
-set_output_delay {*}$registers -min 0 $apb_outputs
+lappend apb_inputs {*}[get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+lappend apb_outputs {*}[get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # Resets
 # test_mode bypasses both reset synchronizers, so the tester drives the resets as ordinary inputs on their clocks.
-set_input_delay {*}$core -max 356 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$registers -max 5000 [get_ports apb_presetn]
-set_input_delay {*}$registers -min 0 [get_ports apb_presetn]
+lappend core_inputs {*}[get_ports rst_n]
+lappend apb_inputs {*}[get_ports apb_presetn]
+
+# Budgets of both groups
+set_input_delay {*}$core -max $shift_budget $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max $shift_budget $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$registers -max $shift_budget $apb_inputs
+set_input_delay {*}$registers -min 0 $apb_inputs
+set_output_delay {*}$registers -max $shift_budget $apb_outputs
+set_output_delay {*}$registers -min 0 $apb_outputs
 
 # APB to core crossing
 # The two clocks stay asynchronous while shifting, and the functional crossing keeps the bound it has in functional mode.
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 # Data held stable across a synchronized handshake has no hold race with the capturing clock.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+
+# Core reset into the APB domain
+# The port is timed against clk, and in shift it keeps its 5 ns budget into the APB domain's flops too. The
+# one-period bound above is for the handshake registers, so this more specific bound takes the port's paths.
+set_max_delay 10000 -from [get_ports rst_n] -to [get_clocks apb_pclk]
 
 # Core to APB crossing
 # The two clocks stay asynchronous while shifting, and the functional crossing keeps the bound it has in functional mode.

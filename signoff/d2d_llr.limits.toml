@@ -38,6 +38,13 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
+# Scan shift, every port, half the shift period each way as for APB
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # APB, against apb_pclk
 [[timing.port]]
 name = "apb_*"
@@ -46,7 +53,7 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # Mesh stop inputs, base revision
-# The ECO revision's functional mode has another name and sets its own tighter budget here.
+# The ECO revision's functional mode has another name, and its own configuration sets the tighter budget.
 [[timing.port]]
 name = "mesh*"
 modes = ["func"]
@@ -56,6 +63,7 @@ optional = true
 # Mesh stop outputs
 [[timing.port]]
 name = "mesh*"
+modes = ["func*"]
 output_ns = [0.0, 0.400]
 
 # Adapter and all other ports
@@ -65,6 +73,13 @@ input_ns = [0.0, 0.356]
 output_ns = [0.0, 0.356]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Outline from 46% utilization of the cells, taps and macros placed at RTL freeze
+# A core of 636.0 x 119.1 um in a die of about 640.1 x 123.4 um, within 0.5%
+[[goal]]
+figure = "die_area_um2"
+min = 78600.0
+max = 79400.0
 
 # Slowest stream of the sustained workload
 [[goal]]
