@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/settings/route.tcl
 source flow/settings/power.tcl
 
-open_built_stage 10_eco
+open_built_stage 10_reset
 
 # Fill every gap in the rows
 filler_placement $fill_cells

@@ -22,7 +22,7 @@ export RESULTS_DIR = $(RESULTS)
 COMMON = flow/common.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl $(SDC_FILE)
 
 .PHONY: synth floorplan pins power taps scan place stitch timing picture placed check_floorplan \
-    cts groute route eco final gds layout routed_picture FORCE
+    cts groute route reset_delay final gds layout routed_picture FORCE
 .DELETE_ON_ERROR:
 
 synth: $(RESULTS)/synth.v
@@ -40,7 +40,7 @@ placed: timing picture
 cts: $(RESULTS)/8_cts.odb
 groute: $(RESULTS)/9_groute.odb
 route: $(RESULTS)/10_route.odb
-eco: $(RESULTS)/10_eco.odb
+reset_delay: $(RESULTS)/10_reset.odb
 final: $(RESULTS)/final.def
 gds: $(RESULTS)/final.gds
 layout: gds
@@ -151,14 +151,14 @@ $(RESULTS)/10_route.odb: $(STAMPS)/route.sha
 	$(call logged,$(LAYOUT) flow/route.tcl,route)
 
 # Delay cell ahead of the core reset synchronizer, in shift mode, whose removal check it mends
-$(STAMPS)/eco.sha: $(RESULTS)/10_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SHIFT_SDC_FILE),$(LAYOUT))
+$(STAMPS)/reset_delay.sha: $(RESULTS)/10_route.odb FORCE
+	$(call stamp,$< flow/reset_delay.tcl flow/settings/reset_delay.tcl flow/settings/route.tcl $(COMMON) $(SHIFT_SDC_FILE),$(LAYOUT))
 
-$(RESULTS)/10_eco.odb: $(STAMPS)/eco.sha
-	$(call logged,SDC_FILE=$(SHIFT_SDC_FILE) $(LAYOUT) flow/eco.tcl,eco)
+$(RESULTS)/10_reset.odb: $(STAMPS)/reset_delay.sha
+	$(call logged,SDC_FILE=$(SHIFT_SDC_FILE) $(LAYOUT) flow/reset_delay.tcl,reset_delay)
 
 # Fill, final checks, DEF and netlist
-$(STAMPS)/final.sha: $(RESULTS)/10_eco.odb FORCE
+$(STAMPS)/final.sha: $(RESULTS)/10_reset.odb FORCE
 	$(call stamp,$< flow/final.tcl flow/settings/route.tcl flow/settings/power.tcl $(COMMON),$(LAYOUT))
 
 $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/11_final.odb &: $(STAMPS)/final.sha

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/route.tcl
-source flow/settings/eco.tcl
+source flow/settings/reset_delay.tcl
 
 # Open the routed design in shift mode, whose removal check this stage mends
 open_built_stage 10_route
@@ -71,28 +71,28 @@ foreach net [list $reset_net $delay_net] {
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $results/eco_drc.rpt -verbose 1
-detailed_route -check_only -output_drc $results/eco_drc_check.rpt
-set file [open $results/eco_drc_check.rpt]
+detailed_route -output_drc $results/reset_delay_drc.rpt -verbose 1
+detailed_route -check_only -output_drc $results/reset_delay_drc_check.rpt
+set file [open $results/reset_delay_drc_check.rpt]
 set violations [regexp -all {violation type} [read $file]]
 close $file
-if {$violations || [file size $results/eco_drc_check.rpt]} {
-    error "$violations routing violations are left, see $results/eco_drc_check.rpt"
+if {$violations || [file size $results/reset_delay_drc_check.rpt]} {
+    error "$violations routing violations are left, see $results/reset_delay_drc_check.rpt"
 }
 check_antennas
 
 # Write the layout before extraction, which drops the router's patches
-save_stage 10_eco
+save_stage 10_reset
 
 # Report the reset checks at the synchronizer on extracted wires, both corners
 extract_parasitics -ext_model_file $extraction_rules -for_timing
-sta::redirect_file_begin $results/10_eco_timing.rpt
+sta::redirect_file_begin $results/10_reset_timing.rpt
 foreach corner {slow fast} {
     report_checks -scenes $corner -path_delay min -to $loads -format end -digits 1
     report_checks -scenes $corner -path_delay max -to $loads -format end -digits 1
 }
 report_checks -scenes fast -path_delay min -through [get_pins [$delay_cell getName]/Y] -digits 1
 sta::redirect_file_end
-set file [open $results/10_eco_timing.rpt]
+set file [open $results/10_reset_timing.rpt]
 puts [read $file]
 close $file
