@@ -281,6 +281,16 @@ module d2d_llr_tb;
   bit          far_restart_pending[2];
   int          restarts_taken[2];
 
+  // Bursts of refused acknowledges, retries and framing errors
+  int          burst_left[2];
+  int          burst_cycle[2];
+  int          burst_period[2];
+  int          burst_start[2][3];
+  int          burst_length[2][3];
+  logic [2:0]  burst_now[2];
+  int          protocol_pairs[2];
+  int          protocol_triples[2];
+
   // PHY
   bit          phy_prev[2];
   bit          phy_busy[2];
@@ -512,6 +522,14 @@ module d2d_llr_tb;
       restarts_taken[L] = 0;
       frame_restart_beats[L] = 1;
       far_send_number[L] = 0;
+      burst_cycle[L] = 0;
+      burst_period[L] = 1;
+      for (int e = 0; e < 3; e++) begin
+        burst_start[L][e] = 0;
+        burst_length[L][e] = 0;
+      end
+      protocol_pairs[L] = 0;
+      protocol_triples[L] = 0;
       phy_prev[L] = 0;
       phy_rise[L] = 0;
       phy_kind_seen[L] = '0;
@@ -597,6 +615,8 @@ module d2d_llr_tb;
     bad_ack_stream[L] = 0;
     bad_acks[L] = 0;
     bad_retries[L] = 0;
+    burst_left[L] = 0;
+    burst_now[L] = '0;
     stray_done[L] = 0;
     rx_cut_armed[L] = 0;
     watch_armed[L] = 0;
@@ -671,6 +691,7 @@ module d2d_llr_tb;
   function automatic void step_link(int L);
     llr_ref_model m = model[L];
     logic [553:0] adapter_bits = {adp_tx_seq[L], adp_tx_first[L], adp_tx_replay[L], adp_tx_lanes[L]};
+    int protocol_before = m.count_lo[llr_ref_model::C_PROTOCOL];
     mesh_taken[L] = mesh_tx_valid[L] && mesh_tx_ready[L];
     far_taken[L] = adp_rx_valid[L] && adp_rx_ready[L];
 
@@ -733,6 +754,13 @@ module d2d_llr_tb;
     // Apply the events driven for this edge
     link_events(L);
     phy_monitor(L);
+
+    // Count the edges at which several protocol events met
+    case (m.count_lo[llr_ref_model::C_PROTOCOL] - protocol_before)
+      2: protocol_pairs[L]++;
+      3: protocol_triples[L]++;
+      default: ;
+    endcase
 
     // Track the conditions of the latency bound
     if (!(m.state == ST_UP && !m.replay_active && m.far_expected - m.oldest <= 60 && adp_tx_ready[L]))
@@ -957,7 +985,7 @@ module d2d_llr_tb;
       return;
     end
     if (adp_ack_valid[L]) begin
-      if (m.state != ST_UP) fail("bench sent an acknowledge while the link was not up");
+      if (m.state != ST_UP && m.state != ST_DOWN) fail("bench sent an acknowledge while the link was retraining or initializing");
       void'(m.ack(adp_ack_seq[L]));
     end
     if (adp_retry_valid[L] && m.state == ST_UP) begin
@@ -1234,7 +1262,19 @@ module d2d_llr_tb;
   // Plan the acknowledge or retry of the next cycle, at most one of each
   function automatic void plan_acks(int L, bit up, bit settled, inout bit adapter_low);
     llr_ref_model m = model[L];
-    if (late_ack_cycle[L] >= 0 && cycle + 1 >= late_ack_cycle[L]) begin
+
+    // Send numbers far outside the window in a burst, and no valid number beside them. On a down
+    // link every acknowledge is refused and every retry ignored, whatever its number.
+    if (burst_now[L][1:0] != 0) begin
+      if (burst_now[L][0]) begin
+        next_ack_valid[L] = 1;
+        next_ack_seq[L] = up ? 8'(m.oldest + 96 + int'(rnd(128))) : 8'(rnd(256));
+      end
+      if (burst_now[L][1]) begin
+        next_retry_valid[L] = 1;
+        next_retry_seq[L] = up ? 8'(m.oldest + 96 + int'(rnd(128))) : 8'(rnd(256));
+      end
+    end else if (late_ack_cycle[L] >= 0 && cycle + 1 >= late_ack_cycle[L]) begin
       if (m.far_expected - 1 >= m.oldest) begin
         next_ack_valid[L] = 1;
         next_ack_seq[L] = 8'(m.oldest + (m.far_expected - 1 - m.oldest) / 2);
@@ -1298,6 +1338,18 @@ module d2d_llr_tb;
     end
   endfunction
 
+  // Pick the events of a burst for the next cycle: bit 0 an acknowledge, bit 1 a retry, bit 2 a
+  // framing error. The burst pauses while the link is not running.
+  function automatic logic [2:0] burst_step(int L, bit running);
+    logic [2:0] hit = '0;
+    if (burst_left[L] == 0 || !running) return hit;
+    for (int e = 0; e < 3; e++)
+      hit[e] = (burst_cycle[L] + burst_period[L] - burst_start[L][e]) % burst_period[L] < burst_length[L][e];
+    burst_cycle[L]++;
+    burst_left[L]--;
+    return hit;
+  endfunction
+
   // Plan every input of one link for the next cycle.
   // Injected events wait until the link has been up for 8 cycles, because the unit may
   // take a cycle or two to see its own state change.
@@ -1314,6 +1366,9 @@ module d2d_llr_tb;
     next_error_valid[L] = 0;
     next_far_init[L] = 0;
     next_done[L] = 0;
+
+    // Step a burst. The unit can take 3 cycles to decide a retrain, so a down link waits 20.
+    burst_now[L] = burst_step(L, settled || (m.state == ST_DOWN && cycle > m.down_cycle + 20));
 
     // Report an error once the unit holds part of a far die flit
     if (rx_cut_armed[L] && settled && far_busy[L] && far_send_beat[L] == rx_cut_beats[L] && !far_holding(L)) begin
@@ -1400,25 +1455,29 @@ module d2d_llr_tb;
     // Offer the next far die beat, finishing a started flit whatever the link state
     if (!far_holding(L) || far_withdraw[L]) begin
       bit finishing = far_busy[L] && far_send_beat[L] > 0 && !far_pause[L];
+      bit restart_due = frame_restarts[L] > 0 && far_send_beat[L] == frame_restart_beats[L];
+      bit burst_frame = burst_now[L][2] && settled && !far_quiet;
+      bit burst_stray = burst_frame && (!far_busy[L] || far_send_beat[L] == 0);
       far_withdraw[L] = 0;
       far_stray_offer[L] = 0;
 
       // Start the flit again in the middle, with new content under the same number
-      if (frame_restarts[L] > 0 && settled && !far_quiet && far_busy[L] && far_send_beat[L] == frame_restart_beats[L]
+      if ((restart_due || (burst_frame && !burst_stray)) && settled && !far_quiet && far_busy[L]
           && far_send_number[L] == m.rx_expected && far_send_flit[L][1:0] inside {2'd0, 2'd3}) begin
         far_history[L].delete(far_send_number[L]);
         far_keep(L, far_send_number[L]);
         far_send_flit[L] = far_history[L][far_send_number[L]];
         far_send_beat[L] = 0;
         far_restart_pending[L] = 1;
-        frame_restarts[L]--;
+        if (restart_due) frame_restarts[L]--;
       end
 
-      // Offer a beat without adp_rx_first between flits, or the next beat of a flit
-      if (!far_busy[L] && stray_beats[L] > 0 && settled && !far_quiet) begin
+      // Offer a beat without adp_rx_first between flits, or the next beat of a flit. In a burst the
+      // stray beat may stand in for beat 0 of a flit not yet started.
+      if (burst_stray || (!far_busy[L] && stray_beats[L] > 0 && settled && !far_quiet)) begin
         flit_t junk = random_flit();
         far_stray_offer[L] = 1;
-        stray_beats[L]--;
+        if (!burst_stray) stray_beats[L]--;
         next_far_valid[L] = 1;
         next_far_first[L] = 0;
         next_far_data[L] = junk[511:0];
@@ -1907,6 +1966,29 @@ module d2d_llr_tb;
     note("registers match the model");
   endtask
 
+  // Compare PROTOCOL_COUNT with the model, then clear it for the next check
+  task automatic check_protocol_body(int L, string what);
+    llr_ref_model m = model[L];
+    int c = llr_ref_model::C_PROTOCOL;
+    string expected = m.count_lo[c] == m.count_hi[c] ? $sformatf("%0d", m.count_lo[c])
+                                                     : $sformatf("%0d to %0d", m.count_lo[c], m.count_hi[c]);
+    logic [31:0] v;
+    reg_read(counter_addr(L, c), v);
+    if (!m.counter_ok(c, v)) fail($sformatf("link %0d: PROTOCOL_COUNT reads %0d after %s, expected %s", L, v, what, expected));
+    else note($sformatf("link %0d: PROTOCOL_COUNT reads %0d after %s", L, v, what));
+    reg_write(counter_addr(L, c), 32'h0);
+    m.counter_cleared(c);
+  endtask
+
+  // Clear a counter while its events arrive. The write reaches the core at an unknown cycle of
+  // the access, so the events counted during the access may or may not remain.
+  task automatic clear_counter_live(int L, int c);
+    int counted = model[L].count_hi[c];
+    reg_write(counter_addr(L, c), 32'h0);
+    model[L].count_hi[c] -= counted;
+    model[L].count_lo[c] = 0;
+  endtask
+
   // Link control
 
   // Wait for every entry of a table to be in use
@@ -2074,6 +2156,52 @@ module d2d_llr_tb;
     note($sformatf("link %0d retrained (%s), half %0d upper %0d", L, what, model[L].half, model[L].upper));
   endtask
 
+  // Burst patterns: the period, then the first cycle and the length in each period of the
+  // acknowledge, the retry and the framing error
+  localparam int BURST_PATTERNS = 8;
+  localparam int BURST_TABLE[BURST_PATTERNS][7] = '{
+    '{ 1, 0, 1, 0, 1, 0, 1},
+    '{ 1, 0, 1, 0, 1, 0, 0},
+    '{ 1, 0, 1, 0, 0, 0, 1},
+    '{ 1, 0, 0, 0, 1, 0, 1},
+    '{ 3, 0, 2, 1, 2, 2, 2},
+    '{10, 0, 3, 0, 3, 0, 3},
+    '{ 3, 0, 1, 0, 1, 0, 1},
+    '{ 3, 0, 1, 1, 1, 2, 1}
+  };
+  string burst_names[BURST_PATTERNS] = '{
+    "all three in every cycle",
+    "acknowledge and retry in every cycle",
+    "acknowledge and framing error in every cycle",
+    "retry and framing error in every cycle",
+    "two of three in turn",
+    "all three for 3 cycles in 10",
+    "all three for 1 cycle in 3",
+    "one of three in turn"
+  };
+
+  // Drive refused acknowledges, retries and framing errors in a pattern, then let the unit count them
+  task automatic burst_body(int L, int pattern, int cycles);
+    int waited = 0;
+    burst_period[L] = BURST_TABLE[pattern][0];
+    for (int e = 0; e < 3; e++) begin
+      burst_start[L][e] = BURST_TABLE[pattern][1 + 2 * e];
+      burst_length[L][e] = BURST_TABLE[pattern][2 + 2 * e];
+    end
+    burst_cycle[L] = 0;
+    burst_left[L] = cycles;
+    while (burst_left[L] > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > cycles + 600) begin
+        fail($sformatf("link %0d: burst stalled with %0d of %0d cycles left", L, burst_left[L], cycles));
+        burst_left[L] = 0;
+        return;
+      end
+    end
+    wait_cycles(16);
+  endtask
+
   // Operation runners
 
   // The simulator inlines a task with timing controls at every call, which made the bench build
@@ -2096,6 +2224,8 @@ module d2d_llr_tb;
   localparam int OP_RX_CUT      = 15;
   localparam int OP_FAR_INIT    = 16;
   localparam int OP_DRAINING    = 17;
+  localparam int OP_BURST       = 18;
+  localparam int OP_PROTOCOL    = 19;
   localparam int MAIN_RUNNER    = 2;
 
   typedef struct {
@@ -2132,6 +2262,7 @@ module d2d_llr_tb;
         OP_FILL:        fill_table_body(L, o.a);
         OP_RX_CUT:      rx_cut_body(L, o.a, o.lanes);
         OP_FAR_INIT:    far_init_body(L, o.a != 0);
+        OP_BURST:       burst_body(L, o.a, o.b);
         default:        fail($sformatf("unknown link operation %0d", o.op));
       endcase
       op_served[L]++;
@@ -2152,6 +2283,7 @@ module d2d_llr_tb;
         OP_CHECK_LINK:  check_link_regs_body(o.link);
         OP_CHECK_LANES: check_lanes_body(o.link);
         OP_DRAINING:    check_draining_body(o.link, o.a != 0);
+        OP_PROTOCOL:    check_protocol_body(o.link, o.what);
         default:        fail($sformatf("unknown operation %0d", o.op));
       endcase
       op_served[MAIN_RUNNER]++;
@@ -2222,6 +2354,14 @@ module d2d_llr_tb;
 
   task automatic check_draining(int L, bit expected);
     post(MAIN_RUNNER, OP_DRAINING, L, int'(expected));
+  endtask
+
+  task automatic protocol_burst(int L, int pattern, int cycles);
+    post(L, OP_BURST, L, pattern, cycles);
+  endtask
+
+  task automatic check_protocol(int L, string what);
+    post(MAIN_RUNNER, OP_PROTOCOL, L, 0, 0, 0, 0, 0, '0, what);
   endtask
 
   // Write DRAIN, which acts at once. The model allows either length while the write crosses to the core.
@@ -2316,6 +2456,8 @@ module d2d_llr_tb;
       far_inits_fired[L] = 0;
       strays_taken[L] = 0;
       restarts_taken[L] = 0;
+      protocol_pairs[L] = 0;
+      protocol_triples[L] = 0;
       stale_forwarded[L] = 0;
       far_done[L] = 0;
     end
@@ -3110,6 +3252,76 @@ module d2d_llr_tb;
     check_all_regs();
   endtask
 
+  // Count refused acknowledges, retries and framing errors that meet in the same cycles
+  task automatic test_protocol_count();
+    int down_acks;
+    for (int L = 0; L < 2; L++) begin
+      mesh_request_pct[L] = 0;
+      far_request_pct[L] = 0;
+      far_gap_pct[L] = 0;
+    end
+    power_on();
+    wait_cycles(200);
+
+    // Run every pattern on both links, with plain flits in both directions
+    for (int p = 0; p < BURST_PATTERNS; p++) begin
+      fork
+        protocol_burst(0, p, 300);
+        protocol_burst(1, p, 300);
+      join
+      for (int L = 0; L < 2; L++) check_protocol(L, burst_names[p]);
+      wait_cycles(range(20, 60));
+    end
+
+    // Break the framing with stray beats only, the far die sending nothing else
+    for (int L = 0; L < 2; L++) far_sending[L] = 0;
+    wait_cycles(40);
+    fork
+      protocol_burst(0, 0, 300);
+      protocol_burst(1, 0, 300);
+    join
+    for (int L = 0; L < 2; L++) check_protocol(L, "all three in every cycle, with stray beats only");
+    for (int L = 0; L < 2; L++) far_sending[L] = 1;
+    for (int L = 0; L < 2; L++)
+      note($sformatf("link %0d: %0d edges with three protocol events, %0d with two, %0d stray beats, %0d flits started again",
+                     L, protocol_triples[L], protocol_pairs[L], strays_taken[L], restarts_taken[L]));
+
+    // Clear the counter in the middle of a burst
+    fork
+      protocol_burst(0, 0, 600);
+      protocol_burst(1, 0, 600);
+      begin
+        wait_cycles(150);
+        for (int L = 0; L < 2; L++) clear_counter_live(L, llr_ref_model::C_PROTOCOL);
+      end
+    join
+    for (int L = 0; L < 2; L++) check_protocol(L, "a clear during a burst of all three");
+
+    // Lose link 0 with flits unacknowledged, then acknowledge and retry while it is down, where
+    // only the acknowledges count
+    ack_mode[0] = 0;
+    wait_cycles(200);
+    report_error(0, random_lanes(3, 0, 31) | random_lanes(3, 36, 67));
+    if (model[0].state != ST_DOWN) fail("failures in both halves left the link up");
+    note($sformatf("link 0 lost with %0d flits unacknowledged", model[0].far_expected - model[0].oldest));
+    ack_mode[0] = 1;
+    wait_cycles(100);
+    protocol_burst(0, 1, 200);
+    down_acks = model[0].count_lo[llr_ref_model::C_PROTOCOL];
+    check_protocol(0, "acknowledges and retries on a down link");
+    revive(0);
+    wait_state(0, ST_UP, 400, "revival");
+    wait_cycles(200);
+    quiesce();
+    check_all_regs();
+    for (int L = 0; L < 2; L++) begin
+      require(protocol_triples[L] >= 1200, "acknowledge, retry and framing error refused at one edge");
+      require(protocol_pairs[L] >= 1000, "two protocol events at one edge");
+      require(strays_taken[L] >= 250 && restarts_taken[L] >= 250, "stray beats and flits started again in bursts");
+    end
+    require(down_acks == 200, "acknowledges counted on a down link");
+  endtask
+
   // Mix traffic and events at random
   task automatic test_random();
     int phases = 8;
@@ -3497,7 +3709,12 @@ module d2d_llr_tb;
       "core_reset": test_core_reset();
       "apb_reset":  test_apb_reset();
       "full":       test_full();
-      "registers":  test_registers();
+      "registers": begin
+        start_part("registers");
+        test_registers();
+        start_part("coincident protocol events");
+        test_protocol_count();
+      end
       "random":     test_random();
       "drain_credits": begin
         start_part("credits after a failed first initialization");
@@ -3520,6 +3737,7 @@ module d2d_llr_tb;
       "drain":            test_drain();
       "rx_partial_loss":  test_rx_partial_loss();
       "rx_framing":       test_rx_framing();
+      "protocol_count":   test_protocol_count();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -613,10 +613,12 @@ class llr_ref_model;
       fail($sformatf("transfer of flit %0d carries adp_tx_seq %0d", far_number, seq));
   endfunction
 
-  // Apply an acknowledge; valid numbers name a flit sent whole and not yet acknowledged
+  // Apply an acknowledge; valid numbers name a flit sent whole and not yet acknowledged.
+  // A down or initializing link holds no unacknowledged flit, though the window is only reset
+  // when the next initialization succeeds, so every acknowledge there is counted.
   function bit ack(logic [7:0] s);
     int d = seq_offset(s);
-    if (d < far_expected - oldest) begin
+    if (state != ST_DOWN && state != ST_INIT && d < far_expected - oldest) begin
       oldest = oldest + d + 1;
       return 1;
     end
