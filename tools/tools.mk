@@ -10,6 +10,10 @@ EQUIVALENCE := eqcheck
 SIM_BUILD := poppy verilate --binary --timing -Wno-fatal -j $(THREADS)
 FOUR_STATE_SIM := poppy sim --threads $(THREADS)
 
+# Simulation models of the standard cells from their Liberty functions, written to the file named last
+# CELL_LIBERTY is set where the model is used.
+CELL_MODEL_WRITER = gatesyn models $(addprefix --lib ,$(CELL_LIBERTY)) -o
+
 # Equivalence of the last netlist of the flow with the RTL
 # eqcheck refuses paths through symbolic links and inputs in its own folder, so it runs in the real
 # results folder with its inputs one folder below. The scan outputs leave both designs, and the scan
