@@ -12,7 +12,7 @@ CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 # Shift a pattern through every scan chain of a netlist
 scan_shift: $(SCAN_NETLIST)
 	@mkdir -p $(LOGS)
-	SIM_BUILD='$(SIM_BUILD)' CELL_LIBERTY='$(CELL_LIBERTY)' CELL_MODELS='$(CELL_MODELS)' \
+	SIM_BUILD='$(SIM_BUILD)' CELL_MODEL_WRITER='$(CELL_MODEL_WRITER)' CELL_LIBERTY='$(CELL_LIBERTY)' CELL_MODELS='$(CELL_MODELS)' \
 	    bash -o pipefail -c 'scripts/scan_shift.sh $(SCAN_NETLIST) $(RESULTS)/scan_shift 2>&1 | tee $(LOGS)/scan_shift.log'
 
 # Control outputs of the RTL after reset, from an unknown state

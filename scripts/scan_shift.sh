@@ -9,8 +9,8 @@ if [ -z "$netlist" ]; then
     echo "usage: scripts/scan_shift.sh NETLIST [WORK_DIR]"
     exit 2
 fi
-if [ -z "${SIM_BUILD:-}" ] || [ -z "${CELL_LIBERTY:-}" ] || [ -z "${CELL_MODELS:-}" ]; then
-    echo "FAIL: SIM_BUILD, CELL_LIBERTY and CELL_MODELS must be set, as make scan_shift does"
+if [ -z "${SIM_BUILD:-}" ] || [ -z "${CELL_MODEL_WRITER:-}" ] || [ -z "${CELL_LIBERTY:-}" ] || [ -z "${CELL_MODELS:-}" ]; then
+    echo "FAIL: SIM_BUILD, CELL_MODEL_WRITER, CELL_LIBERTY and CELL_MODELS must be set, as make scan_shift does"
     exit 2
 fi
 for file in "$netlist" tests/scan_shift_tb.sv $CELL_LIBERTY $CELL_MODELS macros/*.sv; do
@@ -39,11 +39,8 @@ fi
 # The kit's own sequential models are tables that Verilator cannot read, and their zero-delay updates
 # race the gated clocks, so every cell is taken from its Liberty function instead.
 echo "reading the cell functions from Liberty"
-script=""
-for file in $CELL_LIBERTY; do
-    script+="read_liberty -ignore_miss_func $file; "
-done
-if ! yosys -q -l "$work/cells.log" -p "$script write_verilog -noattr $work/cells.v" > /dev/null; then
+if ! $CELL_MODEL_WRITER "$work/cells.v" > "$work/cells.log" 2>&1 || [ ! -s "$work/cells.v" ]; then
+    tail -5 "$work/cells.log"
     echo "FAIL: the cell models could not be made, see $work/cells.log"
     exit 1
 fi
@@ -54,6 +51,12 @@ awk '$1 ~ /^ICG[A-Za-z0-9]+_ASAP7_75t_[A-Z]+$/ && $1 != "ICGx1_ASAP7_75t_R" { pr
         printf 'module %s (input CLK, ENA, SE, output GCLK);\n' "$name"
         printf '  ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n'
     done > "$work/clock_gates.v"
+
+# Give the tap cells, which have no pins and no function, an empty model
+awk '$1 ~ /^TAPCELL_ASAP7_75t_[A-Z]+$/ { print $1 }' "$netlist" | sort -u |
+    while read -r name; do
+        printf 'module %s ();\nendmodule\n' "$name"
+    done >> "$work/clock_gates.v"
 
 # Build the testbench with the netlist
 echo "building the simulation"
