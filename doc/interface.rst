@@ -563,7 +563,7 @@ Registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0 
      - ``PROTOCOL_COUNT``
      - counter
      - 0
-     - Acknowledges and retries ignored for their number, and received beats whose ``adpL_rx_first`` breaks the flit framing.
+     - Acknowledges and retries ignored for their number, and received beats whose ``adpL_rx_first`` breaks the flit framing. Each counts once, also when all three fall in one cycle.
 
 Interrupt events, bit 8L + n of ``IRQ_STATUS``:
 

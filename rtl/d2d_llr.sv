@@ -206,7 +206,7 @@ module d2d_llr #(
   logic [1:0][7:0]  rx_expected_seq;
   logic [1:0]       ot_walk_busy;
   logic [1:0]       ev_retry;
-  logic [1:0]       ev_protocol;
+  logic [1:0][1:0]  ev_protocol;
   logic [1:0]       ev_drop;
   logic [1:0]       ev_stale;
   logic [1:0]       ev_poison;

@@ -54,7 +54,7 @@ module llr_link #(
   output logic [7:0]   rx_expected_seq,
   output logic         ot_walk_busy,
   output logic         ev_retry,
-  output logic         ev_protocol,
+  output logic [1:0]   ev_protocol,
   output logic         ev_drop,
   output logic         ev_stale,
   output logic         ev_poison

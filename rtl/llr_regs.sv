@@ -30,7 +30,7 @@ module llr_regs #(
   output logic [1:0]       link_revive,
 
   input  logic [1:0]       ev_retry,
-  input  logic [1:0]       ev_protocol,
+  input  logic [1:0][1:0]  ev_protocol,
   input  logic [1:0]       ev_drop,
   input  logic [1:0]       ev_stale,
   input  logic [1:0]       ev_poison,
@@ -63,7 +63,8 @@ module llr_regs #(
   logic [1:0][3:0]                irq_mask;
   logic [1:0][3:0]                irq_event;
   logic [1:0][3:0]                last_error_code;
-  logic [1:0][COUNTERS-1:0]       count_event;
+  logic [1:0][COUNTERS-1:0][1:0]  count_step;
+  logic [1:0][COUNTERS-1:0][16:0] count_sum;
   logic [1:0][COUNTERS-1:0]       count_clear;
   logic [1:0][COUNTERS-1:0][15:0] count;
 
@@ -170,14 +171,14 @@ module llr_regs #(
   for (genvar link = 0; link < 2; link++) begin : g_link
 
     // Collect the events of the link
-    assign irq_event[link] = {ev_protocol[link], ev_init_ok[link], ev_retrain_ok[link], ev_down[link]};
-    assign count_event[link] = {ev_protocol[link],
-                                ev_stale[link],
-                                ev_drop[link],
-                                ev_poison[link],
-                                ev_retrain[link],
-                                ev_error[link],
-                                ev_retry[link]};
+    assign irq_event[link] = {|ev_protocol[link], ev_init_ok[link], ev_retrain_ok[link], ev_down[link]};
+    assign count_step[link] = {ev_protocol[link],
+                               {1'b0, ev_stale[link]},
+                               {1'b0, ev_drop[link]},
+                               {1'b0, ev_poison[link]},
+                               {1'b0, ev_retrain[link]},
+                               {1'b0, ev_error[link]},
+                               {1'b0, ev_retry[link]}};
 
     // Clear status bits written with 1, events first
     always_ff @(posedge clk) begin
@@ -218,12 +219,15 @@ module llr_regs #(
       localparam logic [5:0] WORD = (index < 2) ? 6'(index + 5) : 6'(index + 6);
 
       assign count_clear[link][index] = write_access && link_region[link] && word == WORD;
+      assign count_sum[link][index] = {1'b0, count[link][index]} + {15'd0, count_step[link][index]};
 
       always_ff @(posedge clk) begin
         if (rst || count_clear[link][index]) begin
           count[link][index] <= '0;
-        end else if (count_event[link][index] && count[link][index] != 16'hFFFF) begin
-          count[link][index] <= count[link][index] + 16'd1;
+        end else if (count_sum[link][index][16]) begin
+          count[link][index] <= 16'hFFFF;
+        end else begin
+          count[link][index] <= count_sum[link][index][15:0];
         end
       end
     end

@@ -58,7 +58,7 @@ module llr_tx_path (
   output logic [7:0]   tx_next_seq,
   output logic [7:0]   tx_oldest_seq,
   output logic         ev_retry,
-  output logic         ev_protocol
+  output logic [1:0]   ev_protocol
 );
 
   localparam logic [1:0] KIND_REQUEST = 2'd1;
@@ -152,8 +152,6 @@ module llr_tx_path (
   logic         start_replay;
   logic [9:0]   start_pos;
   logic         sent_advance;
-  logic [2:0]   protocol_total;
-  logic [1:0]   protocol_backlog;
 
   // Decide cuts and restarts
   assign retry_cut = retry_taken & ~retry_nocut;
@@ -533,27 +531,17 @@ module llr_tx_path (
   assign tx_oldest_seq = oldest_seq;
 
   // Count events
-  // An acknowledge, a retry and a received beat can all be refused in one cycle, so the later events wait in a small backlog.
+  // An acknowledge, a retry and a received beat can all be refused in one cycle, so the count carries up to three.
   logic ack_bad_late;
-
-  assign protocol_total = {1'b0, protocol_backlog} + {2'b00, ack_bad_late} + {2'b00, retry_bad} + {2'b00, frame_error};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_bad_late <= 1'b0;
-      protocol_backlog <= 2'd0;
-      ev_protocol <= 1'b0;
+      ev_protocol <= 2'd0;
       ev_retry <= 1'b0;
     end else begin
       ack_bad_late <= ack_bad;
-      ev_protocol <= protocol_total != 3'd0;
-      if (protocol_total == 3'd0) begin
-        protocol_backlog <= 2'd0;
-      end else if (protocol_total > 3'd3) begin
-        protocol_backlog <= 2'd3;
-      end else begin
-        protocol_backlog <= protocol_total[1:0] - 2'd1;
-      end
+      ev_protocol <= {1'b0, ack_bad_late} + {1'b0, retry_bad} + {1'b0, frame_error};
       ev_retry <= retry_taken;
     end
   end
