@@ -92,6 +92,8 @@ foreach link {0 1} {
     # Put errors and PHY control beside the clock in the centre
     constrain [span bottom {*}$centre_side] [ports adp${link}_err_* adp${link}_phy_*]
     keep_order [ports adp${link}_err_lanes*]
+    keep_order [ports adp${link}_err_code*]
+    keep_order [ports adp${link}_phy_kind*]
 }
 
 # Put the clock and core reset in the middle of the south edge

@@ -131,19 +131,77 @@ proc bridge_via {width height} {
     return $via
 }
 
-# Strap nearest a height in um, from a list of straps that each begin with their lower and upper edge
-proc nearest_strap {straps height} {
-    global dbu
-    set centre [expr {round($height * $dbu)}]
-    set nearest [lindex [lsort -integer -index end [lmap strap $straps {
-        list {*}$strap [expr {abs(([lindex $strap 0] + [lindex $strap 1]) / 2 - $centre)}]
-    }]] 0]
-    lrange $nearest 0 end-1
+# Pad centres of a net along one axis of the die, in dbu, for pads that reach into the die
+proc pad_centres {net_name axis} {
+    global block dbu bump_pitch bump_pad bump_pad_places
+    set share [lindex [dict get $bump_pad_places $net_name] [expr {$axis eq "x" ? 0 : 1}]]
+    set die [$block getDieArea]
+    set extent [expr {$axis eq "x" ? [$die xMax] : [$die yMax]}]
+    set centres {}
+    for {set index 0} {($index + $share) * $bump_pitch - $bump_pad / 2 < $extent / double($dbu)} {incr index} {
+        lappend centres [expr {round(($index + $share) * $bump_pitch * $dbu)}]
+    }
+    return $centres
+}
+
+# Straps of a net under a pad of that net, from straps that each begin with their lower and upper edge
+proc under_pads {net_name axis straps} {
+    global dbu bump_pad
+    set reach [expr {$bump_pad / 2 * $dbu}]
+    set found {}
+    foreach strap $straps {
+        set middle [expr {([lindex $strap 0] + [lindex $strap 1]) / 2.0}]
+        foreach centre [pad_centres $net_name $axis] {
+            if {abs($middle - $centre) <= $reach} {
+                lappend found $strap
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Heights of the bridges of a net: its pad rows and halfway between them
+proc bridge_heights {net_name} {
+    set rows [pad_centres $net_name y]
+    set heights $rows
+    foreach low [lrange $rows 0 end-1] high [lrange $rows 1 end] {
+        lappend heights [expr {($low + $high) / 2}]
+    }
+    lsort -integer $heights
+}
+
+# Straps nearest the bridge heights of a net, within a quarter pitch of each
+proc at_bridge_heights {net_name straps} {
+    global dbu bump_pitch
+    set reach [expr {$bump_pitch / 4 * $dbu}]
+    set picked {}
+    foreach height [bridge_heights $net_name] {
+        set best ""
+        foreach strap $straps {
+            set distance [expr {abs(([lindex $strap 0] + [lindex $strap 1]) / 2.0 - $height)}]
+            if {$distance <= $reach && ($best eq "" || $distance < $best_distance)} {
+                set best $strap
+                set best_distance $distance
+            }
+        }
+        if {$best ne ""} {
+            lappend picked $best
+        }
+    }
+    lsort -unique $picked
+}
+
+# M9 straps of a net, as spans across the strip, that a pad of the net feeds
+proc fed_uprights {net_name} {
+    global straps
+    set spans [lmap shape $straps($net_name,M9) { list [lindex $shape 0] [lindex $shape 2] }]
+    under_pads $net_name x $spans
 }
 
 # Pick the M8 bridges that join neighbouring SRAMs along the row, so that each SRAM reaches M9 straps under pads
 # Between two neighbours, straps of a net at the same height are joined: every one across a gap between pairs,
-# and across a pin channel or the centre only the one nearest each bridge height of the net.
+# and across a pin channel or the centre those at the bridge heights.
 set found {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -151,6 +209,32 @@ foreach inst [$block getInsts] {
     }
 }
 set row_of_macros [lmap entry [lsort -integer -index 1 $found] { lindex $entry 0 }]
+
+# Reach of the SRAM at each end of the row, by net: a fed M9 strap crosses it, one lies over the end of the strip
+# beyond it, or neither. In the last case its pin channel carries a bridge at every strap of the net under a pad row.
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+set ends [list west [lindex $row_of_macros 0] [$core xMin] [expr {[[[lindex $row_of_macros 0] getBBox] xMin] - $halo}] \
+    east [lindex $row_of_macros end] [expr {[[[lindex $row_of_macros end] getBBox] xMax] + $halo}] [$core xMax]]
+foreach {end outer from to} $ends {
+    foreach net_name {VDD VSS} {
+        set box [$outer getBBox]
+        set reach($end,$net_name) none
+        set beyond($end,$net_name) {}
+        foreach span [fed_uprights $net_name] {
+            lassign $span lx ux
+            if {$lx < [$box xMax] && $ux > [$box xMin]} {
+                set reach($end,$net_name) crossed
+            } elseif {$lx >= $from && $ux <= $to} {
+                lappend beyond($end,$net_name) $span
+            }
+        }
+        if {$reach($end,$net_name) eq "none" && [llength $beyond($end,$net_name)]} {
+            set reach($end,$net_name) beyond
+        }
+        puts "SRAM [$outer getName] at the $end end: $net_name reach $reach($end,$net_name)"
+    }
+}
 
 # Each bridge is kept as: net, whether rows beneath are cleared, lower and upper edge, the open span between the
 # straps it joins, how far it runs onto the strap at each end, and the edges of the cleared region.
@@ -166,18 +250,6 @@ foreach west [lrange $row_of_macros 0 end-1] east [lrange $row_of_macros 1 end] 
             break
         }
     }
-    if {$channel} {
-        set master [[$west getMaster] getName]
-        if {$west eq [lindex $row_of_macros 0]} {
-            set heights [dict get $outer_channel_bridges west]
-        } elseif {$east eq [lindex $row_of_macros end]} {
-            set heights [dict get $outer_channel_bridges east]
-        } elseif {[dict exists $channel_bridges $master]} {
-            set heights [dict get $channel_bridges $master]
-        } else {
-            continue
-        }
-    }
     foreach net_name {VDD VSS} {
         set east_straps [sram_straps $net_name $east]
         set joined {}
@@ -187,8 +259,12 @@ foreach west [lrange $row_of_macros 0 end-1] east [lrange $row_of_macros 1 end] 
             }
         }
         if {$channel} {
-            if {![dict exists $heights $net_name]} continue
-            set joined [lsort -unique [lmap height [dict get $heights $net_name] { nearest_strap $joined $height }]]
+            set picked [at_bridge_heights $net_name $joined]
+            if {($west eq [lindex $row_of_macros 0] && $reach(west,$net_name) eq "none") ||
+                ($east eq [lindex $row_of_macros end] && $reach(east,$net_name) eq "none")} {
+                set picked [lsort -unique [concat $picked [under_pads $net_name y $joined]]]
+            }
+            set joined $picked
         }
         foreach strap $joined {
             set width [expr {[lindex $strap 1] - [lindex $strap 0]}]
@@ -199,7 +275,6 @@ foreach west [lrange $row_of_macros 0 end-1] east [lrange $row_of_macros 1 end] 
 
 # Extend the other straps of the SRAMs beside a pin channel over their keep-out to the M9 straps of their net
 # that lie wholly inside it, where no row lies beneath
-set halo [expr {round($macro_halo * $dbu)}]
 set stubs 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -236,21 +311,25 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Reach over the east end of the strip from the outer SRAM to the M9 straps there, at the end's bridge heights
-set core_ux [[$block getCoreArea] xMax]
-set outer [lindex $row_of_macros end]
-set from_edge [[$outer getBBox] xMax]
-dict for {net_name heights} $east_end_bridges {
-    set spans {}
-    dict for {edges span} [sram_straps $net_name $outer] {
-        lappend spans [list {*}$edges [lindex $span 1]]
-    }
-    foreach upright $straps($net_name,M9) {
-        lassign $upright lx ly ux uy
-        if {$lx < $from_edge + $halo || $ux > $core_ux} continue
-        foreach height $heights {
-            lassign [nearest_strap $spans $height] low high from
-            lappend bridges [list $net_name 1 $low $high $from $ux [expr {$high - $low}] 0 $from_edge $core_ux]
+# Reach over an end of the strip from the outer SRAM to the fed M9 straps there, at every strap under a pad row
+foreach {end outer from to} $ends {
+    foreach net_name {VDD VSS} {
+        if {$reach($end,$net_name) ne "beyond"} continue
+        set spans {}
+        dict for {edges span} [sram_straps $net_name $outer] {
+            lappend spans [list {*}$edges {*}$span]
+        }
+        set box [$outer getBBox]
+        foreach strap [under_pads $net_name y $spans] {
+            lassign $strap low high strap_lx strap_ux
+            foreach upright $beyond($end,$net_name) {
+                lassign $upright lx ux
+                if {$end eq "east"} {
+                    lappend bridges [list $net_name 1 $low $high $strap_ux $ux [expr {$high - $low}] 0 [$box xMax] $to]
+                } else {
+                    lappend bridges [list $net_name 1 $low $high $lx $strap_lx 0 [expr {$high - $low}] $from [$box xMin]]
+                }
+            }
         }
     }
 }

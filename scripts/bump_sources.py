@@ -5,14 +5,31 @@ import argparse
 import re
 import sys
 
-CELL_UM = 50.0
-PAD_UM = 16.0
-# Pad centres inside each bump cell, as shares of the cell
-PAD_PLACES = {"VDD": (0.25, 0.5), "VSS": (0.75, 0.5)}
+SETTINGS = "flow/settings/power.tcl"
 STRAP_LAYER = "M9"
-STRAP_WIDTH_UM = 1.6
 # Feed points along each strap under a pad: both ends of the covered length and its middle
 POINTS_ALONG = 3
+
+
+def read_settings(path):
+    """Bump grid and strap width from the power grid settings, which the grid itself is built from."""
+    text = open(path).read()
+
+    def value(name):
+        found = re.search(rf"^set {name} (\S+)$", text, re.M)
+        if not found:
+            sys.exit(f"no setting {name} in {path}")
+        return found.group(1)
+
+    places = re.search(r"^set bump_pad_places \{(.*)\}$", text, re.M)
+    if not places:
+        sys.exit(f"no setting bump_pad_places in {path}")
+    words = places.group(1).replace("{", " ").replace("}", " ").split()
+    pad_places = {words[index]: (float(words[index + 1]), float(words[index + 2])) for index in range(0, len(words), 3)}
+    return float(value("bump_pitch")), float(value("bump_pad")), pad_places, float(value("strap_width"))
+
+
+CELL_UM, PAD_UM, PAD_PLACES, STRAP_WIDTH_UM = read_settings(SETTINGS)
 
 
 def read_def(path):

@@ -132,8 +132,8 @@ check "utilization within $utilization_tolerance points of $utilization_target %
         set area [expr {$area + double([$box getDX]) * [$box getDY]}]
     }
     set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-    puts [format "     utilization %.1f %%" $utilization]
-    expr {abs($utilization - $utilization_target) > $utilization_tolerance ? [list [format "utilization %.1f %%" $utilization]] : {}}
+    puts [format "     utilization %.2f %%" $utilization]
+    expr {abs($utilization - $utilization_target) > $utilization_tolerance ? [list [format "utilization %.2f %%" $utilization]] : {}}
 }
 
 check "18 macros, fixed, inside the core and apart" {

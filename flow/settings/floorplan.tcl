@@ -1,14 +1,14 @@
 # Floorplan settings
 
-# Core outline in um, preliminary until the area is measured at RTL freeze
-# The depth is the neighbours', and the length is the least that holds the macro row with its keep-outs.
-set core_width 632.0
-set core_height 119.0
+# Core outline in um, from 46% utilization of the area placed at RTL freeze
+# The depth is the neighbours'. The plan derives the length from the measured area (section RTL freeze).
+set core_width 636.0
+set core_height 119.1
 set core_space 2.0
 
-# Utilization of cells, taps and macros over the core, in percent
+# Utilization of cells, taps and macros over the core after legalization, before the clock tree, in percent
 set utilization_target 46.0
-set utilization_tolerance 4.0
+set utilization_tolerance 0.5
 
 # Layers
 # Signals route on M2 to M7, since M1 carries only the cells' own wiring and the rails.

@@ -13,26 +13,15 @@ set macro_strap_width 0.12
 # straps and stacks up to M8.
 set macro_strap_pitches {fakeram7_128x64 2.7}
 
-# M8 bridges across the pin channels, and across the centre between the tables, by the master of the SRAMs beside
-# them and by net, at the heights of bump rows
-# No row lies under a bridge or within the clearance beside it.
-set channel_bridges {
-    fakeram_256x128 {VSS {75.0 100.0} VDD {25.0 50.0 75.0 100.0}}
-    fakeram7_64x256 {VDD {75.0 83.0}}
-    fakeram7_128x64 {VSS {70.0} VDD {67.0}}
-}
+# Bump grid of the package, from the die origin
+# Each cell holds a pad for each rail, at these shares of the cell, and each pad feeds the M9 straps beneath it.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_pad_places {VDD {0.25 0.5} VSS {0.75 0.5}}
 
-# M8 bridges across the outer channels, by end of the strip
-# The outer channels also carry the VSS current of the outer SRAMs and of the rows at the ends of the strip. The
-# bump grid puts a VSS pad over the east end, within reach of the outer SRAM there, and none over the west end, so
-# the west channel takes a bridge at each VSS strap within both bump rows.
-set outer_channel_bridges {
-    west {VSS {21.0 26.0 32.0 69.0 75.0 80.0} VDD {75.0}}
-    east {VSS {26.0 75.0} VDD {75.0}}
-}
-
-# M8 bridges over the east end of the strip, from the outer SRAM to the M9 straps there, by net and height
-set east_end_bridges {VSS {21.0 26.0 32.0 69.0 75.0 80.0}}
+# M8 bridges across the pin channels and the centre, at the heights of the bump rows and halfway between them
+# An SRAM's M8 straps are joined to each other only through its thin M5 straps, so a bridge at every half pitch
+# keeps the current's path on M5 short. A bridge takes the nearest strap within a quarter pitch of its height.
 set bridge_clearance 0.3
 
 # Wider via pitches than pdngen's default, which the kit's V6 and V8 spacing rules refuse
