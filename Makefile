@@ -14,7 +14,7 @@ BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ","
 MACRO_MODELS := $(wildcard macros/*.sv)
 PERIOD_NS := 0.888889
 
-.PHONY: all bench model lint early ci signoff-early signoff signoff-timing clean
+.PHONY: all bench model lint early ci signoff-early signoff signoff-timing bumps hold_buffers clean
 
 all: placed
 
@@ -46,6 +46,15 @@ bench: $(RESULTS)/bench/bench
 model:
 	model/check $(RESULTS)/model
 
+# Bump feed points of the static drop analysis, from the supply grid of the placed design
+bumps: $(RESULTS)/placed.def
+	python3 scripts/bump_sources.py $< signoff/$(DESIGN).bumps.toml
+
+# Hold buffers of the routed design by the endpoint they protect
+HOLD_DEF ?= $(RESULTS)/final.def
+hold_buffers: $(HOLD_DEF)
+	HOLD_DEF=$(HOLD_DEF) $(OPENROAD) scripts/hold_buffers.tcl
+
 # Constraints and taps of the placed design
 early: $(RESULTS)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def
@@ -56,10 +65,12 @@ signoff-timing: $(RESULTS)/final.def
 
 # Whole sign-off of the finished layout, then the own checks on the same layout
 # Every step runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes the figures of a passing run into runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/$(DESIGN)_full
+SIGNOFF_FLAGS ?=
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.v
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(RESULTS)/final.v || failed="$$failed scan_shift"; \
 	$(MAKE) --no-print-directory reset_x || failed="$$failed reset_x"; \
 	$(MAKE) --no-print-directory clock_metrics CLOCK_DEF=$(RESULTS)/final.def CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || failed="$$failed clock_metrics"; \

@@ -179,3 +179,12 @@ proc buffer_input {port} {
     $buffer setPlacementStatus PLACED
     return $inner
 }
+
+# Repair hold with the kit's delay cells free for the while
+proc repair_hold {margin} {
+    global hold_delay_cells
+    set cells [get_lib_cells [lmap name $hold_delay_cells { string cat */ $name }]]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $cells
+}

@@ -22,7 +22,7 @@ export RESULTS_DIR = $(RESULTS)
 COMMON = flow/common.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl $(SDC_FILE)
 
 .PHONY: synth floorplan pins power taps scan place stitch timing picture placed check_floorplan \
-    cts groute route reset_delay final gds layout routed_picture FORCE
+    cts groute route hold reset_delay final gds layout routed_picture FORCE
 .DELETE_ON_ERROR:
 
 synth: $(RESULTS)/synth.v
@@ -40,6 +40,7 @@ placed: timing picture
 cts: $(RESULTS)/8_cts.odb
 groute: $(RESULTS)/9_groute.odb
 route: $(RESULTS)/10_route.odb
+hold: $(RESULTS)/10_hold.odb
 reset_delay: $(RESULTS)/10_reset.odb
 final: $(RESULTS)/final.def
 gds: $(RESULTS)/final.gds
@@ -108,7 +109,7 @@ $(RESULTS)/6_place.odb: $(STAMPS)/place.sha
 
 # Scan chains by placement
 $(STAMPS)/stitch.sha: $(RESULTS)/6_place.odb FORCE
-	$(call stamp,$< flow/scan_stitch.tcl flow/settings/scan.tcl $(COMMON),$(LAYOUT))
+	$(call stamp,$< flow/scan_stitch.tcl flow/scan_common.tcl flow/settings/scan.tcl $(COMMON),$(LAYOUT))
 
 $(RESULTS)/placed.def $(RESULTS)/placed.v $(RESULTS)/7_stitched.odb &: $(STAMPS)/stitch.sha
 	$(call logged,$(LAYOUT) flow/scan_stitch.tcl,stitch)
@@ -131,7 +132,7 @@ $(RESULTS)/placed.png: $(STAMPS)/picture.sha
 
 # Clock tree, and setup and hold repair at both corners
 $(STAMPS)/cts.sha: $(RESULTS)/7_stitched.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/settings/cts.tcl $(COMMON),$(LAYOUT))
+	$(call stamp,$< flow/cts.tcl flow/scan_common.tcl flow/settings/cts.tcl flow/settings/scan.tcl $(COMMON),$(LAYOUT))
 
 $(RESULTS)/8_cts.odb: $(STAMPS)/cts.sha
 	$(call logged,$(LAYOUT) flow/cts.tcl,cts)
@@ -150,8 +151,15 @@ $(STAMPS)/route.sha: $(RESULTS)/9_groute.odb FORCE
 $(RESULTS)/10_route.odb: $(STAMPS)/route.sha
 	$(call logged,$(LAYOUT) flow/route.tcl,route)
 
+# Hold repair on extracted wires
+$(STAMPS)/hold.sha: $(RESULTS)/10_route.odb FORCE
+	$(call stamp,$< flow/hold.tcl flow/settings/route.tcl $(COMMON),$(LAYOUT))
+
+$(RESULTS)/10_hold.odb: $(STAMPS)/hold.sha
+	$(call logged,$(LAYOUT) flow/hold.tcl,hold)
+
 # Delay cell ahead of the core reset synchronizer, in shift mode, whose removal check it mends
-$(STAMPS)/reset_delay.sha: $(RESULTS)/10_route.odb FORCE
+$(STAMPS)/reset_delay.sha: $(RESULTS)/10_hold.odb FORCE
 	$(call stamp,$< flow/reset_delay.tcl flow/settings/reset_delay.tcl flow/settings/route.tcl $(COMMON) $(SHIFT_SDC_FILE),$(LAYOUT))
 
 $(RESULTS)/10_reset.odb: $(STAMPS)/reset_delay.sha

@@ -31,7 +31,7 @@ set_case_analysis 0 $test_controls
 
 # Repair setup, then hold with the margin that extraction at sign-off needs
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/groute_congestion_repaired.rpt

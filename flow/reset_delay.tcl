@@ -5,7 +5,7 @@ source flow/settings/route.tcl
 source flow/settings/reset_delay.tcl
 
 # Open the routed design in shift mode, whose removal check this stage mends
-open_built_stage 10_route
+open_built_stage 10_hold
 set_layer_ranges
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

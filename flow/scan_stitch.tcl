@@ -2,61 +2,13 @@
 
 source flow/common.tcl
 source flow/settings/scan.tcl
+source flow/scan_common.tcl
 
 open_stage 6_place
 set_layer_ranges
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
-
-# Find the clock port behind a clock net, through buffers, inverters and clock gates
-proc clock_source {net} {
-    global clock_of
-    set start $net
-    while {![info exists clock_of($net)]} {
-        set bterms [$net getBTerms]
-        if {[llength $bterms]} {
-            set clock_of($start) [[lindex $bterms 0] getName]
-            return $clock_of($start)
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            error "clock net [$net getName] has no driver"
-        }
-        set inst [$driver getInst]
-        set input [$inst findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$inst findITerm A]
-        }
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            error "clock net [$net getName] comes from [$inst getName], which is no buffer or clock gate"
-        }
-        set net [$input getNet]
-    }
-    set clock_of($start) $clock_of($net)
-}
-
-# Tell a synchronizer's first stage: its data comes straight from a flop of another clock
-proc first_stage {flop clock} {
-    set net [[$flop findITerm D] getNet]
-    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set inst [$driver getInst]
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin ne "NULL"} {
-            return [expr {[clock_source [$clock_pin getNet]] ne $clock}]
-        }
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [llength [[$inst getMaster] getMTerms]] > 4} {
-            return 0
-        }
-        set net [$input getNet]
-    }
-    return 0
-}
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -109,34 +61,6 @@ if {![llength [dict get $flops $apb_clock]]} {
     error "no scan flop runs on $apb_clock"
 }
 lappend chains [loop_order [dict get $flops $apb_clock]]
-
-# Remove a net that feeds nothing any more, with the cells that only drove it
-proc drop_unused {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            return
-        }
-    }
-    if {[llength [$net getBTerms]]} {
-        return
-    }
-    foreach iterm [$net getITerms] {
-        set driver [$iterm getInst]
-        $iterm disconnect
-        set outputs [lmap term [$driver getITerms] { expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]} }]
-        if {![llength $outputs]} {
-            foreach term [$driver getITerms] {
-                set input [$term getNet]
-                $term disconnect
-                if {$input ne "NULL" && [$term isInputSignal]} {
-                    drop_unused $input
-                }
-            }
-            odb::dbInst_destroy $driver
-        }
-    }
-    odb::dbNet_destroy $net
-}
 
 # Stitch each chain from its scan input to its scan output
 # The flops have only QN, so every stage inverts and a chain inverts once per flop.

@@ -10,18 +10,18 @@ set clock_max_skew 60
 
 # SRAM clock pin, and the least, aimed and largest lead of its arrival over the mean register arrival at
 # the slow corner in ps
-# A retry SRAM lies up to 160 um from its nearest leaf, so it may lag a little where no level gives a lead.
 set sram_clock_pin clk
 set sram_clock_lead {-20 35 60}
 
-# Most levels of the tree above the leaf at which an SRAM may hang
+# Leaves nearest an SRAM's clock pin, and most levels above them, whose nets the SRAM may hang on
 # Higher levels carry the trunk, whose slew suffers from a long branch to an SRAM.
+set sram_clock_leaves 4
 set sram_clock_levels 3
 
 # Registers clocked one level ahead of their leaf
 set early_registers {u_core_reset.*}
 
 # Repair margins in ps
-# The hold margin covers the change from estimated to extracted wires at the fast corner.
+# Hold is repaired to zero here, and again on global routes and on the routed design, where the wires are known.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 0

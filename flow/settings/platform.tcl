@@ -45,4 +45,9 @@ set dont_use_cells {
 set synthesis_dont_use {SDF*}
 
 set hold_buffer BUFx2_ASAP7_75t_R
+
+# Delay cells, freed for hold repair alone
+# The pattern *xp* above keeps the weak fractional-drive cells out of every repair, and with them the kit's delay
+# cells. Hold repair then strings up to seven BUFx2 where one delay cell serves.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set port_buffer BUFx3_ASAP7_75t_R

@@ -3,9 +3,11 @@
 # Share of each layer's tracks that global routing keeps back for the detailed router
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
-# Hold margin of the repair on global routes in ps
-# Extraction at sign-off read port paths up to 37 ps worse at the fast corner than the router's estimates.
-set route_hold_margin 20
+# Hold margins of the repairs in ps
+# The repairs before routing aim at zero on estimated wires. The last repair, on the routed design with extracted
+# wires, keeps a few ps for the difference from sign-off's own extraction.
+set route_hold_margin 0
+set routed_hold_margin 5
 
 # Share of each slew limit kept in hand by the repair on global routes in percent, for the extracted wires
 set slew_margin 15
