@@ -14,6 +14,9 @@ FOUR_STATE_SIM := poppy sim --threads $(THREADS)
 # CELL_LIBERTY is set where the model is used.
 CELL_MODEL_WRITER = gatesyn models $(addprefix --lib ,$(CELL_LIBERTY)) -o
 
+# Router settings that the timing views source after their constraints
+VIEWS_HOOK := tools/views_timing.tcl
+
 # Equivalence of the last netlist of the flow with the RTL
 # eqcheck refuses paths through symbolic links and inputs in its own folder, so it runs in the real
 # results folder with its inputs one folder below. The scan outputs leave both designs, and the scan
