@@ -8,6 +8,9 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
+
+.DEFAULT_GOAL := all
 
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')

@@ -125,13 +125,55 @@ There are 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched b
 Hand-off views
 --------------
 
-Both revisions are handed over, each with these views:
+Both revisions are handed over, the base revision ``d2d_llr`` and the ECO revision ``d2d_llr_eco``. ``make handoff`` writes the views of each revision from its routed layout into ``build/REVISION/handoff/`` and then runs ``make check_views``. The files are named after the revision.
 
-* GDS,
-* LEF abstract,
-* Liberty timing models, one for each corner,
-* netlist,
-* SPEF,
-* SDC for each mode.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
 
-``make views`` writes them under ``build/d2d_llr/views/``.
+   * - File
+     - Content
+   * - ``REVISION.gds``
+     - Copy of the GDS that sign-off reads.
+   * - ``REVISION.lef``
+     - Abstract with the signal pins on M5 (north and south edges) and M4 (west edge), the supply pins ``VDD`` and ``VSS`` on the M9 straps, and obstructions over the metal of M1 to M9, the M8 bridges of the supply grid included.
+   * - ``REVISION_SS.lib``, ``REVISION_TT.lib``, ``REVISION_FF.lib``
+     - Timing model of the functional mode at each corner.
+   * - ``REVISION_SS.spef``, ``REVISION_TT.spef``, ``REVISION_FF.spef``
+     - Parasitics of the routed wires. The kit has one set of extraction rules, so the three files hold the same values.
+   * - ``REVISION.v``
+     - Netlist without fill, tap and decap cells.
+   * - ``REVISION_physical.v``
+     - Netlist with every cell and the supply connections.
+   * - ``REVISION_func.sdc`` or ``REVISION_func_eco.sdc``, and ``REVISION_shift.sdc``
+     - Constraints of the two modes, as signed off.
+   * - ``REVISION_func_model.sdc`` or ``REVISION_func_eco_model.sdc``
+     - The functional constraints without driving cells, from which the timing models were written.
+
+Each timing model is written from the routed design with the parasitics of its own corner, in a session with that corner alone, so that no other corner's delays enter it. The constraints leave out the driving cells, because a model counts the driver of ``clk`` into every arc. The SRAMs have typical views only and are read at every corner with the 10% derate of the SDC.
+
+The setup and hold arcs of a model already contain the derates of the block. Its clock-to-output arcs are plain delays, so you must apply the 5% early and late derate on cell delays at your level, as for any other cell, and no derate on its timing checks. The arcs count from the ``clk`` and ``apb_pclk`` pins, with the clock tree inside the block included, and the model gives the least and the largest insertion delay as its clock tree paths. The port budgets of this document count from the mean arrival at the port registers instead, so a budget counted from the block's clock pin grows by the insertion delay at an input and shrinks by it at an output. The model check writes the port delays in this form for each corner, in ``build/REVISION/check_models/CORNER_wrapper.sdc``.
+
+Paths from ``rst_n`` and ``apb_presetn`` are bounded in the block's constraints by ``set_max_delay -ignore_clock_latency``. A model holds them as setup checks against the clock pin, which include the insertion delay, so you must time these two inputs on the netlist and SPEF, or give them a bound of your own.
+
+The functional constraints source the sign-off helper ``/opt/signoff/sdc.tcl``, which counts the port budgets from the mean clock arrival. You need it to time the netlist with its SPEF against these files.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check_views`` runs three checks on each revision in ``HANDOFF_REVISIONS``. Each prints a PASS or FAIL line for every item, and the target fails if any item fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - What it checks
+   * - ``scripts/check_lef.py``
+     - Every port of ``final.def`` has a LEF pin on the same layer with the same rectangles and direction, and the LEF has no other pin. The supply pins are present, every routing layer with metal has obstructions, and every supply wire on M8 and M9 lies under a supply pin or an obstruction. For the ECO revision, every ``mesh1_rx_*`` pin lies 80 um west of its place in the base revision's LEF, and every other pin stays where it was.
+   * - ``scripts/check_model_timing.py``
+     - The block is timed flat on its netlist and SPEF, and as its model inside a wrapper top, with the same constraints, at each corner (``HANDOFF_MODEL_CORNERS``). The setup and hold slack of each port must agree within 2 ps or 2% of the flat slack. The two reset inputs above are listed and not compared.
+   * - ``scripts/check_gds.py``
+     - The copied GDS has the hash that the sign-off run of the revision recorded for the GDS it read, and the DEF of the other checks is the one that run read. Where the run read no GDS, the copy is compared with the file that the configuration names under ``[files]``, and the check says so.
+
+The sign-off run is taken from ``build/signoff/REVISION_full`` (``HANDOFF_SIGNOFF_RUN_REVISION``), the folder of ``make signoff``.
