@@ -161,22 +161,24 @@ proc under_pads {net_name axis straps} {
     return $found
 }
 
-# Heights of the bridges of a net: its pad rows and halfway between them
-proc bridge_heights {net_name} {
+# Heights of the bridges of a net: its pad rows, and halfway between them unless asked for the rows alone
+proc bridge_heights {net_name rows_only} {
     set rows [pad_centres $net_name y]
     set heights $rows
-    foreach low [lrange $rows 0 end-1] high [lrange $rows 1 end] {
-        lappend heights [expr {($low + $high) / 2}]
+    if {!$rows_only} {
+        foreach low [lrange $rows 0 end-1] high [lrange $rows 1 end] {
+            lappend heights [expr {($low + $high) / 2}]
+        }
     }
     lsort -integer $heights
 }
 
 # Straps nearest the bridge heights of a net, within a quarter pitch of each
-proc at_bridge_heights {net_name straps} {
+proc at_bridge_heights {net_name straps rows_only} {
     global dbu bump_pitch
     set reach [expr {$bump_pitch / 4 * $dbu}]
     set picked {}
-    foreach height [bridge_heights $net_name] {
+    foreach height [bridge_heights $net_name $rows_only] {
         set best ""
         foreach strap $straps {
             set distance [expr {abs(([lindex $strap 0] + [lindex $strap 1]) / 2.0 - $height)}]
@@ -259,7 +261,10 @@ foreach west [lrange $row_of_macros 0 end-1] east [lrange $row_of_macros 1 end] 
             }
         }
         if {$channel} {
-            set picked [at_bridge_heights $net_name $joined]
+            # An SRAM no taller than the bump pitch lies within half a pitch of a pad row, so the rows suffice.
+            # Between taller SRAMs the bridges halfway between the rows keep the current's path on M5 short.
+            set short [expr {min([[$west getBBox] getDY], [[$east getBBox] getDY]) <= $bump_pitch * $dbu}]
+            set picked [at_bridge_heights $net_name $joined $short]
             if {($west eq [lindex $row_of_macros 0] && $reach(west,$net_name) eq "none") ||
                 ($east eq [lindex $row_of_macros end] && $reach(east,$net_name) eq "none")} {
                 set picked [lsort -unique [concat $picked [under_pads $net_name y $joined]]]
