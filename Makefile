@@ -7,6 +7,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include scripts/checks.mk
 include flow/views.mk
 

@@ -23,6 +23,13 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64}]
 
 # Port budgets count from the mean clock arrival at the registers
+# A revision with other budgets for the adapter outputs and mesh inputs sets them before it reads this file.
+if {![info exists adapter_output_budget]} {
+    set adapter_output_budget 356
+}
+if {![info exists mesh_input_budget]} {
+    set mesh_input_budget 400
+}
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set registers [at_mean_arrival apb_pclk]
@@ -33,13 +40,15 @@ set_input_delay {*}$core -max 356 $adapter_inputs
 set_input_delay {*}$core -min 0 $adapter_inputs
 
 set adapter_outputs [get_ports {adp*_tx_valid adp*_tx_lanes* adp*_tx_first adp*_tx_replay adp*_tx_seq* adp*_rx_ready adp*_phy_req adp*_phy_kind* adp*_phy_half}]
-set_output_delay {*}$core -max 356 $adapter_outputs
+set_output_delay {*}$core -max $adapter_output_budget $adapter_outputs
 set_output_delay {*}$core -min 0 $adapter_outputs
 
 # Mesh stop, both links
 set mesh_inputs [get_ports {mesh*_tx_valid mesh*_tx_data* mesh*_rx_ready}]
-set_input_delay {*}$core -max 400 $mesh_inputs
+set_input_delay {*}$core -max $mesh_input_budget $mesh_inputs
 set_input_delay {*}$core -min 0 $mesh_inputs
+# Drop both budgets once used, so that this file read again alone in the same session gives the base revision
+unset adapter_output_budget mesh_input_budget
 
 set mesh_outputs [get_ports {mesh*_tx_ready mesh*_tx_credit mesh*_rx_valid mesh*_rx_data* mesh*_rx_poison}]
 set_output_delay {*}$core -max 400 $mesh_outputs

@@ -64,12 +64,15 @@ proc open_stage {name} {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 }
 
-# Open a stage behind the clock tree at both corners
+# Open a stage behind the clock tree at both corners, from the results or another folder
 # The constraints are read with the tree built, so that port budgets count from the mean clock arrival.
-proc open_built_stage {name} {
+proc open_built_stage {name {folder ""}} {
     global results clock_wire_layer
+    if {$folder eq ""} {
+        set folder $results
+    }
     read_both_corners
-    read_db $results/$name.odb
+    read_db $folder/$name.odb
 
     # Time the netlist once before the constraints, so that the kit's notes on the fast XOR and XNOR
     # views are printed here and not taken for faults of the constraints

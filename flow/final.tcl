@@ -4,7 +4,9 @@ source flow/common.tcl
 source flow/settings/route.tcl
 source flow/settings/power.tcl
 
-open_built_stage 10_reset
+# Start from the last stage of the base flow, unless a revision names its own
+set final_start [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "10_reset"}]
+open_built_stage $final_start
 
 # Fill every gap in the rows
 filler_placement $fill_cells

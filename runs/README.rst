@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design at the specification's clock. Slack is at the slow corner with 5% derates and the 27 ps setup uncertainty, in the functional mode. At placement the clocks are ideal and no timing repair has run yet. After routing, slack is the flow's own on extracted wires with propagated clocks, hold is the worse of the slow and the fast corner, and each record gives what sign-off found. Overflow and DRC count are blank until the design is routed. Area is the design area that the flow reports, with cells, taps and macros, and the cell count leaves out macros, taps, end caps and fill.
+Each row is one run of the flow on the full design at the specification's clock. Slack is at the slow corner with 5% derates and the 27 ps setup uncertainty, in the functional mode (``func_eco`` for an ECO run). At placement the clocks are ideal and no timing repair has run yet. After routing, slack is the flow's own on extracted wires with propagated clocks, hold is the worse of the slow and the fast corner, and each record gives what sign-off found. Overflow and DRC count are blank until the design is routed. Area is the design area that the flow reports, with cells, taps and macros, and the cell count leaves out macros, taps, end caps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -95,4 +95,24 @@ Each row is one run of the flow on the full design at the specification's clock.
      - 0
      - 0
      - 77,294
+     - 36,166
+   * - `route-06 <route-06.rst>`_
+     - 1a449e6
+     - GDS, whole sign-off
+     - 37.6
+     - 0.0
+     - 8.9
+     - 0
+     - 0
+     - 70,790
+     - 35,498
+   * - `eco-01 <eco-01.rst>`_
+     - 9cc5270 (base)
+     - ECO revision to GDS, sign-off of timing, routing and the frozen base
+     - 16.1
+     - 0.0
+     - 5.2
+     - 0
+     - 0
+     - 77,245
      - 36,166

@@ -1,0 +1,191 @@
+# Repair of the ECO revision
+
+source flow/common.tcl
+source flow/settings/route.tcl
+source eco/settings.tcl
+source eco/ports.tcl
+source eco/clock_tree.tcl
+
+open_built_stage 1_pins
+set_layer_ranges
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set moved_pins [get_ports $moved_ports]
+
+# Time the layout with the moved pins on extracted wires
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+check_constrained
+set before [port_slack_table [concat $eco_port_groups moved_pins]]
+puts [join $before \n]
+
+# Find what misses: setup under the margin, hold under zero, and any slew, load or fanout limit
+set misses {}
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts [format "%-5s setup worst %7.1f ps, hold worst %7.1f ps" $corner $setup $hold]
+    if {$setup < $eco_setup_margin} {
+        dict set misses setup 1
+    }
+    if {$hold < 0} {
+        dict set misses hold 1
+    }
+}
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "Slew, load and fanout violations: $limits"
+if {$limits} {
+    dict set misses limits 1
+}
+
+# Keep the clock network as it is, with every cell that it clocks
+# A resized register would load its leaf otherwise, and the legalizer could move it off its place.
+set clocks [clock_network $block $clock_ports]
+foreach name [dict get $clocks nets] {
+    [$block findNet $name] setDoNotTouch 1
+}
+set held {}
+dict for {name sinks} [dict get $clocks sinks] {
+    foreach sink $sinks {
+        dict set held [string range $sink 0 [string last / $sink]-1] 1
+    }
+}
+foreach name [concat [dict keys [dict get $clocks cells]] [dict keys $held]] {
+    [$block findInst $name] setDoNotTouch 1
+}
+puts "Clock network held: [llength [dict get $clocks nets]] nets, [dict size [dict get $clocks cells]] cells,\
+    [dict size $held] cells that it reaches"
+set clock_start [clock_summary $clocks]
+
+# Note every cell but fill as it stands: master, place and orientation
+proc cell_states {} {
+    global block fill_cells
+    set states {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master in $fill_cells} continue
+        dict set states [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+set old_states [cell_states]
+
+# Repair only what misses, without moving cells or changing logic
+remove_fillers
+global_route
+global_route -start_incremental
+if {[dict exists $misses limits]} {
+    repair_design
+}
+if {[dict exists $misses setup]} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_remap -skip_gate_cloning \
+        -skip_buffer_removal -skip_cell_moves -skip_last_gasp -skip_placing_again
+}
+if {[dict exists $misses hold]} {
+    repair_timing -hold -hold_margin 0 -skip_cell_moves -skip_last_gasp -skip_placing_again
+}
+if {![dict size $misses]} {
+    puts "Nothing misses, so nothing is repaired"
+}
+
+# Sort the cells into added, resized, moved and removed
+set new_states [cell_states]
+set changed {}
+foreach kind {added resized moved removed} {
+    dict set changed $kind {}
+}
+dict for {name state} $new_states {
+    if {![dict exists $old_states $name]} {
+        dict lappend changed added $name
+    } elseif {[lindex $state 0] ne [lindex [dict get $old_states $name] 0]} {
+        dict lappend changed resized $name
+    } elseif {$state ne [dict get $old_states $name]} {
+        dict lappend changed moved $name
+    }
+}
+dict for {name state} $old_states {
+    if {![dict exists $new_states $name]} {
+        dict lappend changed removed $name
+    }
+}
+dict for {kind names} $changed {
+    puts [format "%-8s %5d %s" $kind [llength $names] [lrange $names 0 4]]
+}
+if {[llength [dict get $changed moved]]} {
+    error "the repair moved [llength [dict get $changed moved]] cells that it should have left in place"
+}
+
+# Legalize the new and resized cells alone: every other placed cell is locked for the while
+set free {}
+foreach name [concat [dict get $changed added] [dict get $changed resized]] {
+    dict set free $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set legal_states [cell_states]
+set shifted [lmap name [dict keys $free] {
+    expr {[dict exists $old_states $name] && [lrange [dict get $old_states $name] 1 end] ne [lrange [dict get $legal_states $name] 1 end] ? $name : [continue]}
+}]
+puts "Legalized [dict size $free] new and resized cells, [llength $shifted] of the resized ones shifted: $shifted"
+
+# Take the wires off every net of a new or resized cell, and route them again
+set nets {}
+foreach name [dict keys $free] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "Nets to route again: [dict size $nets]"
+global_route -end_incremental
+detailed_route -output_drc $results/repair_drc.rpt -verbose 1
+detailed_route -check_only -output_drc $results/repair_drc_check.rpt
+set file [open $results/repair_drc_check.rpt]
+set violations [regexp -all {violation type} [read $file]]
+close $file
+if {$violations || [file size $results/repair_drc_check.rpt]} {
+    error "$violations routing violations are left, see $results/repair_drc_check.rpt"
+}
+check_antennas
+
+# Stop if the clock network changed after all
+if {[clock_summary [clock_network $block $clock_ports]] ne $clock_start} {
+    error "the clock network changed in the repair"
+}
+
+# Write the layout before extraction, which drops the router's patches
+save_stage 2_repair
+
+# Report the ports and both corners on extracted wires
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+check_constrained
+set after [port_slack_table [concat $eco_port_groups moved_pins]]
+set out [open $results/2_repair_ports.rpt w]
+puts $out "Before the repair, with the moved pins\n[join $before \n]\n\nAfter the repair\n[join $after \n]\n"
+foreach kind {added resized moved removed} {
+    puts $out [format "%-8s %5d %s" $kind [llength [dict get $changed $kind]] [lrange [dict get $changed $kind] 0 9]]
+}
+close $out
+puts [join $after \n]
+report_corners 2_repair
