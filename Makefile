@@ -67,7 +67,7 @@ early: $(RESULTS)/placed.def
 signoff-timing: $(RESULTS)/final.def
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff/$(DESIGN)_timing
 
-# Whole sign-off of the finished layout, then the own checks on the same layout
+# Whole sign-off of the finished layout, then the own checks on the same layout, the placed design's included
 # Every step runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the figures of a passing run into runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/$(DESIGN)_full
@@ -76,6 +76,7 @@ signoff: $(RESULTS)/final.gds $(RESULTS)/final.v
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(RESULTS)/final.v || failed="$$failed scan_shift"; \
+	$(MAKE) --no-print-directory check_floorplan || failed="$$failed check_floorplan"; \
 	$(MAKE) --no-print-directory reset_x || failed="$$failed reset_x"; \
 	$(MAKE) --no-print-directory clock_metrics CLOCK_DEF=$(RESULTS)/final.def CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || failed="$$failed clock_metrics"; \
 	echo "make signoff:$${failed:- every step passed}"; \

@@ -120,6 +120,46 @@ A second review of the plan worked five more cases through it, after the first l
      - The drain follows the first successful initialization after a core reset, drops completions, completes requests at once with poison and ends before the credits start. The far die's answer time that ``DRAIN`` covers is stated in the integration notes.
      - ``test=drain_credits``
 
+Review of the first full pass
+-----------------------------
+
+The layout of run route-05 passed every check of sign-off but one, and was then reviewed against the plan and the specification. Each finding below was shown on that layout or on the bench, and the last column names the run or test that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The core of 632.0 um placed 46.3% against the plan's 46%, and the floorplan check accepted 42% to 50%. The M8 bridges were set by hand for one bump grid, and two grid versions failed the SRAM clock lead window by 2 to 4 ps on an outer retry SRAM, whose nearest ungated leaf lay more than 100 um away.
+     - medium
+     - Core 636.0 x 119.1 um from the plan's derivation, and the floorplan check holds the placed utilization to 46.0% within 0.5 points. The bridges follow from the bump grid and the SRAMs' heights by query (plan, section Power). Each SRAM chooses its clock net among the four nearest leaves of registers or clock gates and up to three levels above them.
+     - route-06: 45.95% placed, die 78,984 um2, every SRAM lead within -13 to 46 ps
+   * - C2
+     - Hold buffers were 13,410 of the cells (1,148 um2): 7,478 on port inputs, 3,626 on scan inputs, 541 on SRAM inputs and 1,765 elsewhere. Scan neighbours sat on different leaves, the dont-use list barred the kit's delay cells, and flat margins of 10 and 20 ps stood in for extraction.
+     - medium
+     - Chains ordered by clock leaf after the tree, delay cells free for hold repair, repairs to zero before routing and a last repair on extracted wires with 5 ps (plan, section Hold). Port inputs keep the delay that a minimum input delay of 0 needs.
+     - route-06: 7,698 (544 um2), of them 5,291 on port inputs, 399 on scan inputs, 732 on SRAM inputs and 1,276 elsewhere (``make hold_buffers``)
+   * - C3
+     - Acknowledges, retries and framing errors refused in the same cycles for many cycles were undercounted in ``PROTOCOL_COUNT``, because the RTL kept a backlog of three. No test covered it.
+     - low
+     - The counters add up to three events a cycle. The specification says that each event counts once.
+     - ``test=registers`` (its second part, which read 303 for 898 on the earlier RTL)
+   * - C4
+     - The scan shift script called an open synthesis tool by name, outside ``tools/``, to make its cell models.
+     - low
+     - ``CELL_MODEL_WRITER`` in ``tools/tools.mk``, with the team's synthesis tool.
+     - Scan shift of the route-06 netlist, 16 chains
+   * - C5
+     - The README gave the unit's planned 49,000 cells beside 77,294 placed, without the corrected plan or the hold buffers apart, and gave no power figure.
+     - low
+     - The README gives the corrected plan of about 63,000 cells with its reason, the placed and routed counts with hold buffers apart, and the workload's power from sign-off.
+     - README, figures of route-06
+
 Protocol model findings
 -----------------------
 

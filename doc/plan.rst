@@ -364,6 +364,13 @@ The ``clk`` tree starts at the middle of the south edge and runs as a trunk east
 
 Port registers are held within 35 ps of the mean arrival, which leaves 9 ps inside the 44 ps window of sign-off. SRAM clock pins are on the register tree and may lead the flops by a stated offset of up to 60 ps. The lead saves hold buffers at the SRAM inputs, and the clock report lists these pins apart from the flops.
 
+Each SRAM gets a clock buffer of its own at its clock pin. Its input may take any net of the tree that feeds the registers or clock gates of the four leaves nearest the pin, or a net up to three levels above them. Every such net is timed at SS, and the SRAM takes the one that brings its lead nearest 35 ps, within -20 to 60 ps. A retry SRAM can lie more than 100 um from the nearest leaf of ungated registers, because the registers at its pins are behind clock gates, so the leaves of clock gates count too.
+
+Hold
+~~~~
+
+A port input has a minimum delay of 0 from the mean arrival, so its register needs a path of at least its own clock offset from the mean, plus the hold time and the 8 ps of uncertainty. With port registers up to about 25 ps after the mean at FF, that is about 40 ps, and the input buffer gives about 10 ps. These hold buffers are needed by design. Elsewhere hold buffers stand for skew between neighbouring leaves, and the flow keeps them few in three ways. The scan chains are ordered by clock leaf once the tree is built, so that most shift paths start and end on one leaf. Hold repair uses the kit's delay cells, which the dont-use list for weak cells would otherwise bar. The repairs before routing aim at zero on estimated wires, and a last repair on the routed design, with extracted wires, keeps 5 ps for the difference from sign-off's own extraction.
+
 Wide registers are gated through an ICG wrapper whose test enable is ``scan_en``.
 
 Power
@@ -373,7 +380,9 @@ Rails on M1 and M2 follow the rows. Straps on M8 and M9 carry both supplies, and
 
 The supply enters at the bumps. Each 50 x 50 um cell has a 16 um pad for each rail, and each pad feeds every M9 strap beneath it. Static drop is limited to 3% per rail (19 mV at 0.63 V) at the power of the sustained workload, with 6 mW for each 256x128 or 64x256 macro and 3 mW for each 128x64. The macros draw 16 x 6 + 2 x 3 = 102 mW. Over the macro row and its channels, about 30,700 um2, that is about 3.3 W/mm2, against about 2 W/mm2 over the whole core. The straps are therefore denser over the row, and its drop is budgeted at 2.5%.
 
-The M9 straps run across the strip at a pitch of 10.8 um for each rail, so only the straps that lie under a pad of their rail are fed, about one in three. An SRAM that no fed strap of a rail crosses would draw that rail's current through the thin M2 rails of the rows beside it. The first whole run (route-04) read 24.93% on VDD and 26.46% on VSS there, and no offset of the bump grid reaches every SRAM. The grid therefore joins the SRAMs of each link on M8. The macro grid of each SRAM master places its M8 straps at the same heights as those over the retry SRAMs. Every strap continues across the 4 um gaps between pairs, which hold no rows, and chosen straps of each net cross the pin channels and the centre, at heights in the bump rows. An M8 strap blocks the stacks of the rails beneath it, so the rows under a channel bridge and 0.3 um beside it are removed, 2.3% of the row length. The table SRAMs draw as much as the larger SRAMs from a quarter of their area, and their M5 straps are at half the pitch.
+The M9 straps run across the strip at a pitch of 10.8 um for each rail, so only the straps that lie under a pad of their rail are fed, about one in three. An SRAM that no fed strap of a rail crosses would draw that rail's current through the thin M2 rails of the rows beside it. The first whole run (route-04) read 24.93% on VDD and 26.46% on VSS there, and no offset of the bump grid reaches every SRAM. The grid therefore joins the SRAMs of each link on M8. The macro grid of each SRAM master places its M8 straps at the same heights as those over the retry SRAMs. Every strap continues across the 4 um gaps between pairs, which hold no rows.
+
+The bridges across the pin channels and the centre follow from the bump grid. Each net is bridged at the height of each of its bump rows (25 and 75 um), on the nearest strap within 12.5 um, where the SRAMs on both sides have one. An SRAM's M8 straps are joined to each other only through its M5 straps, which are 0.12 um wide, so in an SRAM taller than the bump pitch, current that enters far from a row runs a long way on M5. Between the retry SRAMs (84 um) the nets are therefore also bridged halfway between the rows (50 and 100 um). A shorter SRAM lies within half a pitch of a row, and a bridge halfway would only bring current onto a fed M9 strap away from its pad, where M9 is thin: in run route-06 such a bridge raised the drop on VSS to 3.74% in an elastic buffer channel. The SRAM at each end of the row is checked for a fed strap of each rail. Where one crosses it, nothing more is needed. Where one lies only over the end of the strip beyond it, every strap of that rail under a pad row is bridged out to it. Where neither exists, its pin channel takes a bridge at every strap of that rail under a pad row. On the outline of this plan, that gives the west channel its VSS bridges, because no VSS pad lies over the west end. An M8 strap blocks the stacks of the rails beneath it, so the rows under a channel bridge and 0.3 um beside it are removed. The table SRAMs draw as much as the larger SRAMs from a quarter of their area, and their M5 straps are at half the pitch.
 
 In a hierarchy the IR-drop limit is shared between the levels, because their drops add. This block is one level and takes the whole 3% per rail, counted from the bump pads down to the cell rails. Any drop above the pads belongs to the chip's budget, which must allow for this 3% on top.
 
@@ -382,7 +391,7 @@ SLVT cells are limited to 32% of the cells.
 Scan
 ----
 
-Every flop except the reset synchronizers is a mux-D scan flop. There are 16 chains, stitched by placement. The APB domain has a chain of its own, so no chain mixes clocks. With about 150 flops in the APB domain, the other 15 chains hold about (12,000 - 150) / 15 = 790 flops each (estimate). No chain ends on the first stage of a synchronizer. The scan ports and modes are given in the Interface specification, section Registers, interrupt and test.
+Every flop except the reset synchronizers is a mux-D scan flop. There are 16 chains, stitched by placement and ordered by clock leaf after the clock tree (see Hold). The APB domain has a chain of its own, so no chain mixes clocks. With about 150 flops in the APB domain, the other 15 chains hold about (12,000 - 150) / 15 = 790 flops each (estimate). No chain ends on the first stage of a synchronizer. The scan ports and modes are given in the Interface specification, section Registers, interrupt and test.
 
 Verification plan
 -----------------
@@ -420,4 +429,6 @@ The RTL is frozen at commit de52f29. With that RTL and the testbench of commit 6
 
 A second review of the plan (doc/design_review.rst, section Second review) found five cases in which data could be lost or duplicated across a retrain, a failed first initialization or a core reset of one die. They changed the RTL after the freeze: three adapter ports (``adpL_tx_seq``, ``adpL_rx_first``, ``adpL_phy_far_init``), the receive framing without rollback, the far-end initialization, the credit release and the drain after the first initialization. Each bench run of those cases failed on the frozen RTL and passes on the changed one. The changed RTL adds about 40 flops and keeps every latency. The outline is not changed.
 
-The outline follows from the measured area at freeze. The 48-entry design placed 10,440 um2 of cells and taps beside 24,407 um2 of macros, 46.3% of a 632.0 x 119.1 um core. At 46.0% the core would be 75,760 um2, or 636 um at the depth of 119 um that the neighbours set. The difference of 0.3 points is inside the spread between runs, so the core stays 632.0 x 119.1 um (5.3:1) in a die of 636.1 x 123.4 um. Hold and repair buffers added behind the clock tree raise the routed utilization to about 48.7% (run route-02).
+The outline follows from the measured area at freeze. The 48-entry design placed 10,440 um2 of cells and taps beside 24,407 um2 of macros, 46.3% of a 632.0 x 119.1 um core. At 46.0% the core is 75,760 um2, or 636 um at the depth of 119 um that the neighbours set. The core is therefore 636.0 x 119.1 um (5.3:1), in a die of 640.1 x 123.4 um (79,000 um2). The placed utilization, after legalization and before the clock tree, is held to 46.0% within 0.5 points, and run route-06 placed 45.95%. Hold and repair buffers added behind the clock tree raise the routed figure (route-06: 47.0%, of which hold buffers 0.7 points).
+
+One more change came from a failing test after the freeze. ``PROTOCOL_COUNT`` kept a backlog of only three refused events, so acknowledges, retries and framing errors that coincided for many cycles were undercounted (303 counted for 898 events in bench run ``registers``). The transmit path now reports up to three events a cycle and the counters add that count. The change adds no flop to any latency and leaves the outline as it is.
