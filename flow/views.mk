@@ -51,7 +51,7 @@ $$($(1)_VIEWS)/$(1).gds: build/$(1)/stamps/handoff_gds.sha
 
 # Constraints of both modes, and the functional one without drivers for the timing models
 build/$(1)/stamps/handoff_sdc.sha: FORCE | handoff_layout_$(1)
-	$$(call stamp,$(HANDOFF_SDC_$(1)) $(HANDOFF_SHIFT_SDC) flow/model_sdc.py,python3 flow/model_sdc.py)
+	$$(call stamp,$(sort $(HANDOFF_SDC_$(1)) constraints/func.sdc) $(HANDOFF_SHIFT_SDC) flow/model_sdc.py,python3 flow/model_sdc.py)
 
 $$($(1)_VIEWS)/$(1)_$(HANDOFF_MODE_$(1)).sdc $$($(1)_VIEWS)/$(1)_shift.sdc $$($(1)_MODE_SDC) &: build/$(1)/stamps/handoff_sdc.sha
 	cp $(HANDOFF_SDC_$(1)) $$($(1)_VIEWS)/$(1)_$(HANDOFF_MODE_$(1)).sdc
