@@ -221,13 +221,24 @@ def check_obstructions(lef_pins, obstructions, supply, metal, units, result):
                bool(wires) and not open_wires, detail or "no supply wires found")
 
 
-def check_move(lef_pins, base_pins, pattern, move, units, result):
+def check_move(lef_pins, base_pins, pattern, move, tolerance, units, result):
     moved = sorted(name for name in base_pins if fnmatch.fnmatchcase(name, pattern))
-    print(f"check_lef: {len(moved)} pins {pattern} in the base LEF, each to lie {move:g} um along x")
+    print(f"check_lef: {len(moved)} pins {pattern} in the base LEF, each to lie {move:g} um along x, within {tolerance:g} um")
     if not moved:
         result(f"the base LEF has pins {pattern}", False, "none found")
         return
-    shift = round(move * units)
+
+    # The pins land on the track nearest the move, so the whole bus takes one shift near it
+    first = moved[0]
+    shift = None
+    if first in lef_pins and lef_pins[first]["shapes"] and base_pins[first]["shapes"]:
+        shift = min(lef_pins[first]["shapes"])[1] - min(base_pins[first]["shapes"])[1]
+    if shift is None or abs(shift - move * units) > tolerance * units:
+        result(f"the {pattern} pins are moved by {move:g} um within {tolerance:g} um", False,
+               f"{first} moved by {'nothing' if shift is None else f'{shift / units:g} um'}")
+        shift = round(move * units)
+    else:
+        print(f"check_lef: the bus moved by {shift / units:g} um")
     wrong = []
     for name in moved:
         expected = {(box[0], box[1] + shift, box[2], box[3] + shift, box[4]) for box in base_pins[name]["shapes"]}
@@ -240,7 +251,7 @@ def check_move(lef_pins, base_pins, pattern, move, units, result):
         detail = (f"{len(wrong)} not moved, such as {name}: base "
                   f"{show(sorted(base_pins[name]['shapes'])[0], units)}, now "
                   f"{show(found[0], units) if found else 'missing'}")
-    result(f"every {pattern} pin is moved by {move:g} um with its layer and size", not wrong, detail)
+    result(f"every {pattern} pin is moved by {shift / units:g} um with its layer and size", not wrong, detail)
 
     others = sorted(name for name in set(base_pins) & set(lef_pins)
                     if name not in moved and base_pins[name]["shapes"] != lef_pins[name]["shapes"])
@@ -255,6 +266,7 @@ def main():
     parser.add_argument("--base-lef", help="LEF of the revision whose pins this one moves")
     parser.add_argument("--moved", default="mesh1_rx_*", help="pins that the move concerns")
     parser.add_argument("--move", type=float, default=-80.0, help="move along x in um, west negative")
+    parser.add_argument("--tolerance", type=float, default=0.048, help="largest difference from the move in um, one M5 track")
     args = parser.parse_args()
 
     counts = {"passed": 0, "failed": 0}
@@ -275,7 +287,7 @@ def main():
         if args.base_lef:
             print(f"check_lef: reading {args.base_lef}", flush=True)
             _, base_pins, _ = read_lef(args.base_lef, units)
-            check_move(lef_pins, base_pins, args.moved, args.move, units, result)
+            check_move(lef_pins, base_pins, args.moved, args.move, args.tolerance, units, result)
     except (Failure, OSError) as error:
         result("the views could be read", False, str(error))
 
