@@ -76,7 +76,9 @@ foreach link {0 1} {
     # Put the mesh stop on the north edge, transmit over the retry column, receive over the elastic buffer
     constrain [span top $tx_lx $tx_ux] [ports mesh${link}_tx_*]
     keep_order [ports mesh${link}_tx_data*]
-    constrain [span top $rx_lx $rx_ux] [ports mesh${link}_rx_*]
+    # The receive bus keeps to the inner end of its column, so that a move of the reach toward the centre lands in it
+    set rx_inner [expr {$link == 0 ? $rx_ux : $rx_lx}]
+    constrain [span top $rx_inner [expr {$rx_inner - $toward_centre * $receive_bus_reach}]] [ports mesh${link}_rx_*]
     keep_order [ports mesh${link}_rx_data*]
 
     # Put the adapter on the south edge, in the same columns

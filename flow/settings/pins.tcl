@@ -14,3 +14,7 @@ set clock_pins_width 4.0
 
 # Pins kept clear of the die corners, in um
 set corner_clearance 2.0
+
+# Reach of the mesh receive bus from the inner end of its column, in um
+# The ECO revision moves link 1's bus this far toward link 0, into the centre, which holds no north pins.
+set receive_bus_reach 80.0
