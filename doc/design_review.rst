@@ -138,12 +138,12 @@ The layout of run route-05 passed every check of sign-off but one, and was then 
      - The core of 632.0 um placed 46.3% against the plan's 46%, and the floorplan check accepted 42% to 50%. The M8 bridges were set by hand for one bump grid, and two grid versions failed the SRAM clock lead window by 2 to 4 ps on an outer retry SRAM, whose nearest ungated leaf lay more than 100 um away.
      - medium
      - Core 636.0 x 119.1 um from the plan's derivation, and the floorplan check holds the placed utilization to 46.0% within 0.5 points. The bridges follow from the bump grid and the SRAMs' heights by query (plan, section Power). Each SRAM chooses its clock net among the four nearest leaves of registers or clock gates and up to three levels above them.
-     - route-06: 45.95% placed, die 78,984 um2, every SRAM lead within -13 to 46 ps
+     - route-07: 45.95% placed, die 78,984 um2, every SRAM lead within -14 to 54 ps, drop 2.84% (VDD) and 2.16% (VSS)
    * - C2
      - Hold buffers were 13,410 of the cells (1,148 um2): 7,478 on port inputs, 3,626 on scan inputs, 541 on SRAM inputs and 1,765 elsewhere. Scan neighbours sat on different leaves, the dont-use list barred the kit's delay cells, and flat margins of 10 and 20 ps stood in for extraction.
      - medium
      - Chains ordered by clock leaf after the tree, delay cells free for hold repair, repairs to zero before routing and a last repair on extracted wires with 5 ps (plan, section Hold). Port inputs keep the delay that a minimum input delay of 0 needs.
-     - route-06: 7,698 (544 um2), of them 5,291 on port inputs, 399 on scan inputs, 732 on SRAM inputs and 1,276 elsewhere (``make hold_buffers``)
+     - route-07: 8,408 (588 um2), of them 6,735 on port inputs, 308 on scan inputs, 267 on SRAM inputs and 1,098 elsewhere (``make hold_buffers``), hold +3.0 ps at FF in sign-off
    * - C3
      - Acknowledges, retries and framing errors refused in the same cycles for many cycles were undercounted in ``PROTOCOL_COUNT``, because the RTL kept a backlog of three. No test covered it.
      - low
@@ -153,12 +153,12 @@ The layout of run route-05 passed every check of sign-off but one, and was then 
      - The scan shift script called an open synthesis tool by name, outside ``tools/``, to make its cell models.
      - low
      - ``CELL_MODEL_WRITER`` in ``tools/tools.mk``, with the team's synthesis tool.
-     - Scan shift of the route-06 netlist, 16 chains
+     - Scan shift of the route-07 netlist, 16 chains
    * - C5
      - The README gave the unit's planned 49,000 cells beside 77,294 placed, without the corrected plan or the hold buffers apart, and gave no power figure.
      - low
      - The README gives the corrected plan of about 63,000 cells with its reason, the placed and routed counts with hold buffers apart, and the workload's power from sign-off.
-     - README, figures of route-06
+     - README, figures of route-07
 
 Protocol model findings
 -----------------------

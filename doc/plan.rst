@@ -429,6 +429,6 @@ The RTL is frozen at commit de52f29. With that RTL and the testbench of commit 6
 
 A second review of the plan (doc/design_review.rst, section Second review) found five cases in which data could be lost or duplicated across a retrain, a failed first initialization or a core reset of one die. They changed the RTL after the freeze: three adapter ports (``adpL_tx_seq``, ``adpL_rx_first``, ``adpL_phy_far_init``), the receive framing without rollback, the far-end initialization, the credit release and the drain after the first initialization. Each bench run of those cases failed on the frozen RTL and passes on the changed one. The changed RTL adds about 40 flops and keeps every latency. The outline is not changed.
 
-The outline follows from the measured area at freeze. The 48-entry design placed 10,440 um2 of cells and taps beside 24,407 um2 of macros, 46.3% of a 632.0 x 119.1 um core. At 46.0% the core is 75,760 um2, or 636 um at the depth of 119 um that the neighbours set. The core is therefore 636.0 x 119.1 um (5.3:1), in a die of 640.1 x 123.4 um (79,000 um2). The placed utilization, after legalization and before the clock tree, is held to 46.0% within 0.5 points, and run route-06 placed 45.95%. Hold and repair buffers added behind the clock tree raise the routed figure (route-06: 47.0%, of which hold buffers 0.7 points).
+The outline follows from the measured area at freeze. The 48-entry design placed 10,440 um2 of cells and taps beside 24,407 um2 of macros, 46.3% of a 632.0 x 119.1 um core. At 46.0% the core is 75,760 um2, or 636 um at the depth of 119 um that the neighbours set. The core is therefore 636.0 x 119.1 um (5.3:1), in a die of 640.1 x 123.4 um (79,000 um2). The placed utilization, after legalization and before the clock tree, is held to 46.0% within 0.5 points, and run route-07 placed 45.95%. Hold and repair buffers added behind the clock tree raise the routed figure (47.0% in route-07, of which hold buffers 0.8 points).
 
 One more change came from a failing test after the freeze. ``PROTOCOL_COUNT`` kept a backlog of only three refused events, so acknowledges, retries and framing errors that coincided for many cycles were undercounted (303 counted for 898 events in bench run ``registers``). The transmit path now reports up to three events a cycle and the counters add that count. The change adds no flop to any latency and leaves the outline as it is.

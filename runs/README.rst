@@ -116,3 +116,23 @@ Each row is one run of the flow on the full design at the specification's clock.
      - 0
      - 77,245
      - 36,166
+   * - `route-07 <route-07.rst>`_
+     - 32d805a
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 65.3
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 71,769
+     - 35,582
+   * - `eco-02 <eco-02.rst>`_
+     - 400bfc1
+     - base and ECO revision to GDS, no sign-off
+     - 29.8
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 69,362
+     - 35,430
