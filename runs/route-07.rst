@@ -103,3 +103,6 @@ The only change against route-06 is the rule for the M8 bridges. In route-06 a b
 The hold buffers of route-07 are 6,735 on port inputs, 308 on scan inputs, 267 on SRAM inputs and 1,098 on other paths (588.4 um2). The last repair on extracted wires changed 516 cells. The own checks passed on the same layout: the floorplan check (placed utilization 45.96%, 9 of 9), the scan flush of 16 chains, 25 of 25 control outputs known after reset, and the clock figures above, with SLVT at 8.7%.
 
 Hold is thin again, +3.0 ps in ``shift`` at FF, on a scan input, where the last repair aimed at 5 ps on the router's extraction. The SRAM clock pins stand from 57 ps ahead of the mean flop arrival to 7 ps behind it at SS, in the own script, while the clock stage's estimate put them at -14 to +54 ps of lead; the window of sign-off and of the plan (lead at most 60 ps) holds in both.
+
+After the run, ``make handoff HANDOFF_REVISIONS=d2d_llr`` built the hand-off views of this layout (at commit c088f48, whose view rules read the layout as it is) and ``make check_views`` passed: the LEF's 4,536 pins match the layout, the timing models match flat timing within 1.54 ps at SS, TT and FF, and the hand-off GDS is the one that sign-off read (sha256 ef09d111800c).
+
