@@ -44,8 +44,6 @@ set dont_use_cells {
 # Scan flops come in after the floorplan
 set synthesis_dont_use {SDF*}
 
-set hold_buffer BUFx2_ASAP7_75t_R
-
 # Delay cells, freed for hold repair alone
 # The pattern *xp* above keeps the weak fractional-drive cells out of every repair, and with them the kit's delay
 # cells. Hold repair then strings up to seven BUFx2 where one delay cell serves.
