@@ -18,7 +18,7 @@ BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ","
 MACRO_MODELS := $(wildcard macros/*.sv)
 PERIOD_NS := 0.888889
 
-.PHONY: all bench model lint early ci signoff-early signoff signoff-timing bumps hold_buffers clean
+.PHONY: all bench model lint early ci signoff-early signoff signoff-base signoff-timing bumps hold_buffers clean
 
 all: placed
 
@@ -67,19 +67,27 @@ early: $(RESULTS)/placed.def
 signoff-timing: $(RESULTS)/final.def
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff/$(DESIGN)_timing
 
-# Whole sign-off of the finished layout, then the own checks on the same layout, the placed design's included
+# Whole sign-off of the base and then of the ECO revision, each followed by the own checks on the same layout
 # Every step runs even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_FLAGS=--record writes the figures of a passing run into runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the figures of a passing run into runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_OUT := build/signoff/$(DESIGN)_full
 SIGNOFF_FLAGS ?=
-signoff: $(RESULTS)/final.gds $(RESULTS)/final.v
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-base || failed="$$failed base"; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
+	echo "make signoff:$${failed:- both revisions passed}"; \
+	[ -z "$$failed" ]
+
+# Base: the placed design's floorplan check and the RTL's reset check come with it
+signoff-base: $(RESULTS)/final.gds $(RESULTS)/final.v
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(RESULTS)/final.v || failed="$$failed scan_shift"; \
 	$(MAKE) --no-print-directory check_floorplan || failed="$$failed check_floorplan"; \
 	$(MAKE) --no-print-directory reset_x || failed="$$failed reset_x"; \
 	$(MAKE) --no-print-directory clock_metrics CLOCK_DEF=$(RESULTS)/final.def CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || failed="$$failed clock_metrics"; \
-	echo "make signoff:$${failed:- every step passed}"; \
+	echo "make signoff-base:$${failed:- every step passed}"; \
 	[ -z "$$failed" ]
 
 # Everything that CI runs

@@ -37,7 +37,7 @@ $(ECO_RESULTS)/1_pins.odb: $(ECO_STAMPS)/pins.sha
 
 # Repair of what the budgets and the moved pins break
 $(ECO_STAMPS)/repair.sha: $(ECO_RESULTS)/1_pins.odb FORCE
-	$(call eco_stamp,$< eco/repair.tcl eco/clock_tree.tcl flow/settings/route.tcl $(ECO_COMMON),$(LAYOUT))
+	$(call eco_stamp,$< eco/repair.tcl eco/clock_tree.tcl flow/routed_edit.tcl flow/settings/route.tcl $(ECO_COMMON),$(LAYOUT))
 
 $(ECO_RESULTS)/2_repair.odb: $(ECO_STAMPS)/repair.sha
 	$(call eco_logged,$(ECO_ENV) $(LAYOUT) eco/repair.tcl,repair)
@@ -80,6 +80,14 @@ eco_compare: $(ECO_BASE)/final.def $(COMPARE_DEF)
 	$(call eco_logged,BASE_DEF=$(ECO_BASE)/final.def ECO_DEF=$(COMPARE_DEF) COMPARE_REPORT=$(COMPARE_REPORT) \
 	    $(OPENROAD) scripts/compare_layouts.tcl,compare)
 
-# Whole sign-off of the ECO revision
+# Whole sign-off of the ECO revision, then the own checks of scan and clock tree on its layout
 signoff-eco: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.v
-	signoff run signoff/$(DESIGN)_eco.toml -D base=$(ECO_BASE) -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
+	@failed=""; \
+	signoff run signoff/$(DESIGN)_eco.toml -D base=$(ECO_BASE) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) \
+	    || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ECO_RESULTS)/final.v CHECK_RESULTS=$(ECO_RESULTS) \
+	    || failed="$$failed scan_shift"; \
+	$(MAKE) --no-print-directory clock_metrics CLOCK_DEF=$(ECO_RESULTS)/final.def CLOCK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+	    CHECK_RESULTS=$(ECO_RESULTS) SDC_FILE=$(ECO_SDC_FILE) || failed="$$failed clock_metrics"; \
+	echo "make signoff-eco:$${failed:- every step passed}"; \
+	[ -z "$$failed" ]

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/route.tcl
+source flow/routed_edit.tcl
 source eco/settings.tcl
 source eco/ports.tcl
 source eco/clock_tree.tcl
@@ -123,18 +124,7 @@ set free {}
 foreach name [concat [dict get $changed added] [dict get $changed resized]] {
     dict set free $name 1
 }
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_alone [lmap name [dict keys $free] { $block findInst $name }]
 set legal_states [cell_states]
 set shifted [lmap name [dict keys $free] {
     expr {[dict exists $old_states $name] && [lrange [dict get $old_states $name] 1 end] ne [lrange [dict get $legal_states $name] 1 end] ? $name : [continue]}
@@ -151,23 +141,8 @@ foreach name [dict keys $free] {
         }
     }
 }
-foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
 puts "Nets to route again: [dict size $nets]"
-global_route -end_incremental
-detailed_route -output_drc $results/repair_drc.rpt -verbose 1
-detailed_route -check_only -output_drc $results/repair_drc_check.rpt
-set file [open $results/repair_drc_check.rpt]
-set violations [regexp -all {violation type} [read $file]]
-close $file
-if {$violations || [file size $results/repair_drc_check.rpt]} {
-    error "$violations routing violations are left, see $results/repair_drc_check.rpt"
-}
-check_antennas
+reroute_nets [dict values $nets] repair
 
 # Stop if the clock network changed after all
 if {[clock_summary [clock_network $block $clock_ports]] ne $clock_start} {

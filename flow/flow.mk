@@ -153,14 +153,14 @@ $(RESULTS)/10_route.odb: $(STAMPS)/route.sha
 
 # Hold repair on extracted wires
 $(STAMPS)/hold.sha: $(RESULTS)/10_route.odb FORCE
-	$(call stamp,$< flow/hold.tcl flow/settings/route.tcl $(COMMON),$(LAYOUT))
+	$(call stamp,$< flow/hold.tcl flow/routed_edit.tcl flow/settings/route.tcl $(COMMON),$(LAYOUT))
 
 $(RESULTS)/10_hold.odb: $(STAMPS)/hold.sha
 	$(call logged,$(LAYOUT) flow/hold.tcl,hold)
 
 # Delay cell ahead of the core reset synchronizer, in shift mode, whose removal check it mends
 $(STAMPS)/reset_delay.sha: $(RESULTS)/10_hold.odb FORCE
-	$(call stamp,$< flow/reset_delay.tcl flow/settings/reset_delay.tcl flow/settings/route.tcl $(COMMON) $(SHIFT_SDC_FILE),$(LAYOUT))
+	$(call stamp,$< flow/reset_delay.tcl flow/routed_edit.tcl flow/settings/reset_delay.tcl flow/settings/route.tcl $(COMMON) $(SHIFT_SDC_FILE),$(LAYOUT))
 
 $(RESULTS)/10_reset.odb: $(STAMPS)/reset_delay.sha
 	$(call logged,SDC_FILE=$(SHIFT_SDC_FILE) $(LAYOUT) flow/reset_delay.tcl,reset_delay)

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/route.tcl
+source flow/routed_edit.tcl
 
 open_built_stage 10_route
 set_layer_ranges
@@ -42,38 +43,10 @@ foreach inst [$block getInsts] {
 set nets [lsort -unique $nets]
 puts "Hold repair changed [llength $changed] cells on [llength $nets] nets"
 
-# Legalize the changed cells alone: every other placed cell is locked for the while
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Legalize the changed cells alone, then route their nets again
+legalize_alone $changed
 global_connect
-
-# Take the wires off the nets whose pins changed, and route them again
-foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
-detailed_route -output_drc $results/hold_drc.rpt -verbose 1
-detailed_route -check_only -output_drc $results/hold_drc_check.rpt
-set file [open $results/hold_drc_check.rpt]
-set violations [regexp -all {violation type} [read $file]]
-close $file
-if {$violations || [file size $results/hold_drc_check.rpt]} {
-    error "$violations routing violations are left, see $results/hold_drc_check.rpt"
-}
-check_antennas
+reroute_nets $nets hold
 
 # Write the layout before extraction, which drops the router's patches
 save_stage 10_hold

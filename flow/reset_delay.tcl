@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/route.tcl
+source flow/routed_edit.tcl
 source flow/settings/reset_delay.tcl
 
 # Open the routed design in shift mode, whose removal check this stage mends
@@ -46,40 +47,14 @@ set delay_cell [[$delay_net getFirstOutput] getInst]
 puts "Inserted [$delay_cell getName] ([[$delay_cell getMaster] getName]) driving [$delay_net getName]"
 global_connect
 
-# Legalize the new cell alone: every other placed cell is locked for the while
-set locked {}
-foreach inst [$block getInsts] {
-    if {$inst ne $delay_cell && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Legalize the new cell alone
+legalize_alone [list $delay_cell]
 set location [$delay_cell getLocation]
 puts [format "Placed [$delay_cell getName] at %.3f %.3f um" \
     [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
 
-# Take the wires off the nets whose pins changed, and route them again
-foreach net [list $reset_net $delay_net] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
-detailed_route -output_drc $results/reset_delay_drc.rpt -verbose 1
-detailed_route -check_only -output_drc $results/reset_delay_drc_check.rpt
-set file [open $results/reset_delay_drc_check.rpt]
-set violations [regexp -all {violation type} [read $file]]
-close $file
-if {$violations || [file size $results/reset_delay_drc_check.rpt]} {
-    error "$violations routing violations are left, see $results/reset_delay_drc_check.rpt"
-}
-check_antennas
+# Route the nets whose pins changed again
+reroute_nets [list $reset_net $delay_net] reset_delay
 
 # Write the layout before extraction, which drops the router's patches
 save_stage 10_reset
