@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/settings/pins.tcl
 source flow/settings/route.tcl
+source flow/routed_edit.tcl
 source eco/settings.tcl
 source eco/ports.tcl
 
@@ -176,17 +177,83 @@ if {[llength $faults]} {
     error "[llength $faults] pins are not where they were meant to be"
 }
 
-# Route the nets of the moved pins
-global_route -end_incremental
-detailed_route -output_drc $results/pins_drc.rpt -verbose 1
-detailed_route -check_only -output_drc $results/pins_drc_check.rpt
-set file [open $results/pins_drc_check.rpt]
-set violations [regexp -all {violation type} [read $file]]
-close $file
-if {$violations || [file size $results/pins_drc_check.rpt]} {
-    error "$violations routing violations are left, see $results/pins_drc_check.rpt"
+# Find the boundary cells of each moved port: its buffer, and for an output the one-input cell that feeds it alone
+# These cells follow their pin. Left in place they drive the whole new wire from the north edge, where they are
+# crowded, and the drop there broke the limit.
+proc single_load {net} {
+    set iterms [$net getITerms]
+    expr {[llength [$net getBTerms]] == 0 && [llength $iterms] == 2 ? $iterms : {}}
 }
-check_antennas
+proc one_input_cell {inst} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        switch [$mterm getIoType] {
+            INPUT { incr inputs }
+            OUTPUT { incr outputs }
+            default { return 0 }
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}
+}
+proc signal_iterm {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq $direction} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+set followers {}
+foreach entry $moving {
+    set bterm [lindex $entry 0]
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1 || ![one_input_cell [[lindex $iterms 0] getInst]]} {
+        error "[$bterm getName] has no port buffer of its own"
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    lappend followers $buffer
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set feed [[signal_iterm $buffer INPUT] getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver ne "NULL" && [llength [single_load $feed]] && [one_input_cell [$driver getInst]]} {
+        lappend followers [$driver getInst]
+    }
+}
+puts "Cells that follow the moved pins: [llength $followers], [llength $moving] port buffers and\
+    [expr {[llength $followers] - [llength $moving]}] cells that feed an output buffer alone"
+
+# Move them by the pins' shift, and legalize them alone, with the fill taken out
+remove_fillers
+set targets {}
+foreach inst $followers {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $moved_by}] $y
+    lappend targets [list [expr {$x + $moved_by}] $y]
+}
+legalize_alone $followers
+set off 0
+foreach inst $followers target $targets {
+    lassign [$inst getLocation] x y
+    set off [expr {max($off, abs($x - [lindex $target 0]) + abs($y - [lindex $target 1]))}]
+}
+puts "Legalized them at most [um $off] um from their targets"
+
+# Take the wires off every net of the moved pins and of the cells that follow them, and route them again
+set nets {}
+foreach entry $moving {
+    dict set nets [[[lindex $entry 0] getNet] getName] [[lindex $entry 0] getNet]
+}
+foreach inst $followers {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+}
+puts "Nets to route again: [dict size $nets]"
+reroute_nets [dict values $nets] pins
 
 # Check that each moved net's wire reaches its new pin
 set faults {}
