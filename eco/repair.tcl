@@ -78,8 +78,10 @@ set old_states [cell_states]
 remove_fillers
 global_route
 global_route -start_incremental
+# Slews get the base flow's margin, since sign-off's extraction read up to 2% more on the wires that the move made
+# longer than the router's did.
 if {[dict exists $misses limits]} {
-    repair_design
+    repair_design -slew_margin $slew_margin
 }
 if {[dict exists $misses setup]} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_remap -skip_gate_cloning \
