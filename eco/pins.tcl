@@ -177,50 +177,10 @@ if {[llength $faults]} {
     error "[llength $faults] pins are not where they were meant to be"
 }
 
-# Find the boundary cells of each moved port: its buffer, and for an output the one-input cell that feeds it alone
-# These cells follow their pin. Left in place they drive the whole new wire from the north edge, where they are
-# crowded, and the drop there broke the limit.
-proc single_load {net} {
-    set iterms [$net getITerms]
-    expr {[llength [$net getBTerms]] == 0 && [llength $iterms] == 2 ? $iterms : {}}
-}
-proc one_input_cell {inst} {
-    set inputs 0
-    set outputs 0
-    foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} continue
-        switch [$mterm getIoType] {
-            INPUT { incr inputs }
-            OUTPUT { incr outputs }
-            default { return 0 }
-        }
-    }
-    expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}
-}
-proc signal_iterm {inst direction} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq $direction} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-set followers {}
-foreach entry $moving {
-    set bterm [lindex $entry 0]
-    set iterms [[$bterm getNet] getITerms]
-    if {[llength $iterms] != 1 || ![one_input_cell [[lindex $iterms 0] getInst]]} {
-        error "[$bterm getName] has no port buffer of its own"
-    }
-    set buffer [[lindex $iterms 0] getInst]
-    lappend followers $buffer
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    set feed [[signal_iterm $buffer INPUT] getNet]
-    set driver [$feed getFirstOutput]
-    if {$driver ne "NULL" && [llength [single_load $feed]] && [one_input_cell [$driver getInst]]} {
-        lappend followers [$driver getInst]
-    }
-}
+# Find the boundary cells of each moved port, which follow their pin
+# Left in place they drive the whole new wire from the north edge, where they are crowded, and the drop there
+# broke the limit.
+set followers [boundary_cells [lmap entry $moving { lindex $entry 0 }]]
 puts "Cells that follow the moved pins: [llength $followers], [llength $moving] port buffers and\
     [expr {[llength $followers] - [llength $moving]}] cells that feed an output buffer alone"
 
@@ -241,17 +201,7 @@ foreach inst $followers target $targets {
 puts "Legalized them at most [um $off] um from their targets"
 
 # Take the wires off every net of the moved pins and of the cells that follow them, and route them again
-set nets {}
-foreach entry $moving {
-    dict set nets [[[lindex $entry 0] getNet] getName] [[lindex $entry 0] getNet]
-}
-foreach inst $followers {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-            dict set nets [[$iterm getNet] getName] [$iterm getNet]
-        }
-    }
-}
+set nets [signal_nets [lmap entry $moving { lindex $entry 0 }] $followers]
 puts "Nets to route again: [dict size $nets]"
 reroute_nets [dict values $nets] pins
 

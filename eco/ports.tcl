@@ -40,3 +40,64 @@ proc port_slack_table {groups} {
     }
     return $lines
 }
+
+# Boundary cells of the given ports: each port's own buffer, and for an output the one-input cell that feeds
+# that buffer alone
+proc boundary_cells {bterms} {
+    set cells {}
+    foreach bterm $bterms {
+        set iterms [[$bterm getNet] getITerms]
+        if {[llength $iterms] != 1 || ![one_input_cell [[lindex $iterms 0] getInst]]} {
+            error "[$bterm getName] has no port buffer of its own"
+        }
+        set buffer [[lindex $iterms 0] getInst]
+        lappend cells $buffer
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set feed [[signal_iterm $buffer INPUT] getNet]
+        set driver [$feed getFirstOutput]
+        if {$driver ne "NULL" && [llength [$feed getBTerms]] == 0 && [llength [$feed getITerms]] == 2
+                && [one_input_cell [$driver getInst]]} {
+            lappend cells [$driver getInst]
+        }
+    }
+    return $cells
+}
+
+proc one_input_cell {inst} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        switch [$mterm getIoType] {
+            INPUT { incr inputs }
+            OUTPUT { incr outputs }
+            default { return 0 }
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}
+}
+
+proc signal_iterm {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq $direction} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Signal nets of the given ports and cells, by name
+proc signal_nets {bterms insts} {
+    set nets {}
+    foreach bterm $bterms {
+        dict set nets [[$bterm getNet] getName] [$bterm getNet]
+    }
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    return $nets
+}

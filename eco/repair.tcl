@@ -78,10 +78,24 @@ set old_states [cell_states]
 remove_fillers
 global_route
 global_route -start_incremental
-# Slews get the base flow's margin, since sign-off's extraction read up to 2% more on the wires that the move made
-# longer than the router's did.
+# Slews get the base flow's margin, since sign-off's extraction read up to 2% more than the router's on the wires
+# that the move made longer. Every net but those of the moved pins and their boundary cells is held for the while,
+# so that the margin adds no buffer where the base already passed.
 if {[dict exists $misses limits]} {
+    set moved_bterms [lmap bterm [$block getBTerms] { expr {[string match $moved_ports [$bterm getName]] ? $bterm : [continue]} }]
+    set eco_nets [signal_nets $moved_bterms [boundary_cells $moved_bterms]]
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $eco_nets [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    puts "Design repair on the [dict size $eco_nets] nets of the moved pins, [llength $held_nets] others held"
     repair_design -slew_margin $slew_margin
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
 }
 if {[dict exists $misses setup]} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_remap -skip_gate_cloning \
