@@ -78,24 +78,10 @@ set old_states [cell_states]
 remove_fillers
 global_route
 global_route -start_incremental
-# Slews get the base flow's margin, since sign-off's extraction read up to 2% more than the router's on the wires
-# that the move made longer. Every net but those of the moved pins and their boundary cells is held for the while,
-# so that the margin adds no buffer where the base already passed.
+# Repair slews with a small margin, since sign-off's extraction read pins of the lengthened wires up to 2.3% over
+# the limit where the router's read them within it
 if {[dict exists $misses limits]} {
-    set moved_bterms [lmap bterm [$block getBTerms] { expr {[string match $moved_ports [$bterm getName]] ? $bterm : [continue]} }]
-    set eco_nets [signal_nets $moved_bterms [boundary_cells $moved_bterms]]
-    set held_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $eco_nets [$net getName]]} {
-            $net setDoNotTouch 1
-            lappend held_nets $net
-        }
-    }
-    puts "Design repair on the [dict size $eco_nets] nets of the moved pins, [llength $held_nets] others held"
-    repair_design -slew_margin $slew_margin
-    foreach net $held_nets {
-        $net setDoNotTouch 0
-    }
+    repair_design -slew_margin $eco_slew_margin
 }
 if {[dict exists $misses setup]} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_remap -skip_gate_cloning \
@@ -133,6 +119,22 @@ dict for {kind names} $changed {
 }
 if {[llength [dict get $changed moved]]} {
     error "the repair moved [llength [dict get $changed moved]] cells that it should have left in place"
+}
+
+# Stop if the repair added a cell away from the nets of the moved pins and their boundary cells
+set moved_bterms [lmap bterm [$block getBTerms] { expr {[string match $moved_ports [$bterm getName]] ? $bterm : [continue]} }]
+set eco_nets [signal_nets $moved_bterms [boundary_cells $moved_bterms]]
+set stray {}
+foreach name [dict get $changed added] {
+    set inst [$block findInst $name]
+    set driver [[[signal_iterm $inst INPUT] getNet] getFirstOutput]
+    set near [dict keys [signal_nets {} [concat [list $inst] [expr {$driver ne "NULL" ? [$driver getInst] : {}}]]]]
+    if {![llength [lmap net $near { expr {[dict exists $eco_nets $net] ? $net : [continue]} }]]} {
+        lappend stray $name
+    }
+}
+if {[llength $stray]} {
+    error "the repair added [llength $stray] cells away from the moved pins: [lrange $stray 0 9]"
 }
 
 # Legalize the new and resized cells alone: every other placed cell is locked for the while

@@ -16,6 +16,11 @@ set base_port_margin 100.0
 # every path that the ECO does not touch.
 set eco_setup_margin 10.0
 
+# Slew margin of the design repair in percent
+# Sign-off read 17 pins of the lengthened wires up to 2.3% over the limit after a repair without margin. The base
+# flow's 15% also buffered nets away from the move, whose slews the base had signed off, and 5% buffers none.
+set eco_slew_margin 5
+
 # Clock ports, from which the frozen clock network is traced
 set clock_ports {clk apb_pclk}
 
