@@ -322,7 +322,7 @@ The paths to watch are these:
 Floorplan
 ---------
 
-Link 0 fills the west half of the strip, and link 1, mirrored, the east half. In each link the transmit column is outer and the receive column inner. Between the links a centre region at least 100 um wide holds both outstanding tables and the loss handler. No pins are placed on the north edge of the centre region, so that the ECO revision can move ``mesh1_rx_`` 80 um west into it. The APB front end and the test logic sit at the west end.
+Link 0 fills the west half of the strip, and link 1, mirrored, the east half. In each link the transmit column is outer and the receive column inner. Between the links a centre region at least 100 um wide holds both outstanding tables and the loss handler. No pins are placed on the north edge of the centre region, so that the ECO revision can move ``mesh1_rx_`` 80 um west into it. Each link's mesh receive bus is kept within 80 um of the inner end of its column (``receive_bus_reach``), so that link 1's bus, once moved, lies wholly inside the centre region. The APB front end and the test logic sit at the west end.
 
 ::
 
@@ -416,7 +416,7 @@ After base sign-off, a script on the routed base database applies the ECO. It ma
 * the mesh input budget grows from 400 ps to 462 ps,
 * the ``mesh1_rx_`` pins move 80 um west, with their order kept.
 
-It keeps the RTL unchanged, and the netlist stays equivalent to the frozen RTL. Clock buffers, clock gates and clock nets are frozen, and every flop keeps its clock leaf. At most 5% of instances are added, resized or moved.
+The port buffers of the moved pins move with them, together with each one-input cell that feeds an output buffer alone, so that every port keeps its buffer beside the pin. Left in place, those cells would drive the 80 um of new wire from the north edge over link 1's receive column, where they are crowded, and the static drop there broke the limit (run eco-03). It keeps the RTL unchanged, and the netlist stays equivalent to the frozen RTL. Clock buffers, clock gates and clock nets are frozen, and every flop keeps its clock leaf. At most 5% of instances are added, resized or moved.
 
 The ECO revision has its own sign-off configuration, ``d2d_llr_eco``, with the same limits, the modes ``func_eco`` and ``shift``, a table of what is frozen against the base, and its own port targets.
 
