@@ -33,8 +33,10 @@ def main():
 
     try:
         with open(args.config, "rb") as file:
-            files = tomllib.load(file).get("files", {})
-        named = files.get("gds")
+            config = tomllib.load(file)
+        named = config.get("files", {}).get("gds")
+        for name, value in config.get("vars", {}).items():
+            named = named.replace(f"${name}", value) if named else named
         print(f"check_gds: {args.config} names {named or 'no GDS'} under [files]")
 
         report_path = os.path.join(args.run, "report.json")
@@ -71,9 +73,12 @@ def main():
                 raise ValueError(f"{report_path} records no DEF")
             print(f"check_gds: hashing {args.def_file}", flush=True)
             layout = sha256(args.def_file)
-            for path, digest in recorded.items():
-                result(f"the layout of the other views is the {path} that sign-off read (sha256 {digest[:12]})",
-                       layout == digest, f"{args.def_file} has sha256 {layout[:12]}")
+            others = [path for path in recorded if os.path.normpath(path) != os.path.normpath(args.def_file)]
+            if others:
+                print(f"check_gds: the run also read {' '.join(others)}, such as the start of a frozen check")
+            digest = recorded.get(args.def_file, recorded.get(os.path.normpath(args.def_file)))
+            result(f"the layout of the other views is the {args.def_file} that sign-off read", layout == digest,
+                   "sign-off read no such file" if digest is None else f"its sha256 {layout[:12]} is not {digest[:12]}")
     except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
         result("the sign-off record could be read", False, str(error))
 
