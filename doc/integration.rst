@@ -3,6 +3,8 @@ Integration notes
 
 The link-loss and replay unit (``d2d_llr``) is a strip of about 5:1 with the mesh stop on its north edge, the die-to-die adapters of links 0 and 1 on its south edge, and APB and test on its west edge. These notes give what the neighbours must do and what they may assume. The signals and registers themselves are specified in the Interface specification, and the implementation in the Implementation plan.
 
+Two revisions are handed over. The base revision ``d2d_llr`` meets the base port budgets. The ECO revision ``d2d_llr_eco`` is the base layout with tighter budgets on the adapter outputs and mesh inputs, and with link 1's mesh receive bus moved 80 um west together with its port buffers. Its logic is the base's, with 64 buffers added on the wires that the move made longer. Both have the same outline, clock network, supply grid and every other pin. Unless a section names one revision, what it says holds for both.
+
 Mesh stop
 ---------
 
@@ -30,8 +32,8 @@ Acknowledges and retries are one-cycle events without ``ready``. An acknowledge 
 
 The unit holds at most 64 unacknowledged flits. At full width the link moves a flit in 256 bytes / 64 GB/s = 4 ns, so the acknowledge of a flit should come back within about 64 x 4 = 256 ns to keep the link busy. At half width the figure doubles to about 512 ns.
 
-Clock and reset
----------------
+Clock
+-----
 
 ``clk`` enters at the middle of the south edge. At every corner you may assume these figures for ``clk`` inside the block:
 
@@ -48,7 +50,51 @@ Clock and reset
    * - Port registers from the mean arrival
      - within 35 ps
 
-Hold ``rst_n`` and ``apb_presetn`` low for the cycle counts given in the Interface specification, section Clocks and resets. ``apb_pclk`` is asynchronous to ``clk``.
+The measured figures below are those that a neighbour sees at the port registers. They come from the sign-off runs of the two layouts, with the parasitics that sign-off extracted, and from ``scripts/clock_metrics.tcl`` on the same files. The ECO changes no clock cell, clock net or clock sink, so its clock differs from the base's only by the extraction of wires that were routed again beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure, ``func`` mode
+     - Base (route-08)
+     - ECO (eco-03)
+   * - Insertion delay, latest and earliest sink, SS (ps)
+     - 279.2, 208.8
+     - 279.2, 208.8
+   * - Insertion delay, latest and earliest sink, FF (ps)
+     - 194.8, 140.7
+     - 194.8, 140.7
+   * - Mean arrival at the flops, SS and FF (ps)
+     - 265.6, 178.6
+     - 265.7, 178.7
+   * - Skew over the flops, SS and FF (ps)
+     - 45.4, 35.5
+     - 45.4, 35.6
+   * - Port registers, largest distance from the mean arrival, SS and FF (ps)
+     - 22.8, 15.6
+     - 22.8, 15.6
+   * - Port registers, largest distance from the mean arrival, sign-off, SS, TT and FF (ps)
+     - 9.4, 11.0, 12.5
+     - 9.5, 10.9, 12.5
+
+The sign-off command and the own script count the port registers differently, so their figures differ. The port budgets above count from the mean arrival that sign-off computes.
+
+``apb_pclk`` is asynchronous to ``clk``.
+
+Reset and initialization
+------------------------
+
+Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``apb_presetn`` for at least 4 ``apb_pclk`` cycles, as the Interface specification, section Clocks and resets, gives. Either may be asserted and released at any time, without regard to the other, because each is synchronized inside the block. While ``test_mode`` is high the synchronizers are bypassed, so hold ``test_mode`` low in functional operation.
+
+While the core domain is in reset, every ``valid`` and ``ready`` output of the stream ports, ``meshL_tx_credit``, ``adpL_phy_req`` and ``irq`` are low, and no port takes a transfer. A core reset ends every transaction in flight without a completion and takes both links down. These rules follow for the neighbours:
+
+* Reset the mesh stop together with the unit, or let it time out its own requests. It must clear its credit count in the same reset, because the unit returns its ``OT_ENTRIES`` credits once after each core reset (see Mesh stop above).
+* The adapter need not be reset with the unit. After a core reset the unit asks it to initialize every link whose ``CTRL.enable`` is set, with ``adpL_phy_req`` and kind 1. Sequence numbers restart at 0 on both ends only through that initialization, so the adapter must not resume a link from its old numbers.
+* For ``DRAIN`` cycles after the first successful initialization that follows a core reset, completions from the far die are dropped, and requests are completed at once with poison.
+* An APB reset alone changes no stream, credit or link state. An APB access while the core is in reset ends with ``apb_pslverr`` high.
+
+The order in which the two domains leave reset is free.
 
 Port timing
 -----------
@@ -108,14 +154,36 @@ Pin sides
    * - East
      - None.
 
-The exact pin positions of each revision are in its LEF abstract.
+In the ECO revision every ``mesh1_rx_*`` pin lies 80.016 um (1,667 tracks of M5) west of its base place, on M5 and in the same order, so the bus spans x = 322.7 to 372.1 um, wholly inside the centre region. The port buffers of those pins moved with them, so each pin is still driven or received by a buffer beside it. The exact pin positions of each revision are in its LEF abstract.
 
 Power and bumps
 ---------------
 
 The block was analysed with the supply entering at bumps over it. Each 50 x 50 um cell has a 16 um pad for each rail, and each pad feeds every M9 strap of its rail beneath it. The chip's bump map must give the block that arrangement. The M9 straps appear as supply pins in the LEF abstract, so you can check the pads against them.
 
-Static drop inside the block is at most 3% per rail, counted from the pads down to the cell rails. The design is one level and takes the whole 3% for itself. At the chip level this drop adds to the drop above the pads, which the chip's budget must cover. The SRAMs are counted at 6 mW for each 256x128 or 64x256 macro and 3 mW for each 128x64, and the macro row draws about 3.3 W/mm2.
+The figures below come from the sign-off runs, on the bench's sustained workload at the typical corner with the parasitics of the routed design. The SRAMs have typical views only, and the static drop counts them at 6 mW for each 256x128 or 64x256 macro and 3 mW for each 128x64, so both power and drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Base (route-08)
+     - ECO (eco-03)
+   * - Power of the workload, total (mW)
+     - 208.9
+     - 209.6
+   * - Of that, macros (mW)
+     - 159.1
+     - 159.1
+   * - Of that, clock network (mW)
+     - 8.2
+     - 8.2
+   * - Static drop, VDD and VSS, from the pads to the cell rails
+     - 2.85%, 2.80%
+     - 2.93%, 2.79%
+
+The static drop of a level adds to the drops of the levels above it, from the chip's supply down to this block's pads. This block takes up to 3% of the supply on each rail for itself, which is its limit, and the figures above are what it uses. The chip's IR budget must leave that share to the block, and cover the drop above the pads out of the rest.
 
 Scan and test
 -------------

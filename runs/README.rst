@@ -136,3 +136,43 @@ Each row is one run of the flow on the full design at the specification's clock.
      - 0
      - 69,362
      - 35,430
+   * - `route-08 <route-08.rst>`_
+     - 76ca863
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 43.0
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 69,362
+     - 35,430
+   * - `eco-03 <eco-03.rst>`_, first attempt
+     - 76ca863
+     - ECO revision to GDS, whole sign-off stopped after it failed the static drop
+     - 29.8
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 69,362
+     - 35,430
+   * - `eco-03 <eco-03.rst>`_, second attempt
+     - d00319b
+     - ECO revision to GDS, whole sign-off stopped after it failed on slew
+     - 39.8
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 69,426
+     - 35,435
+   * - `eco-03 <eco-03.rst>`_
+     - 36ef1cc
+     - ECO revision to GDS, whole sign-off, SIGNOFF PASS
+     - 39.8
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 69,447
+     - 35,436

@@ -76,4 +76,9 @@ Against route-07 the layout has two changes. The pin stage keeps each link's mes
 
 The worst setup path is in link 1's lane steering, ``failed_copy[8]`` to ``group_count[5]``, inside the block. The worst hold path is ``retry_taken`` into the scan input of ``failed_copy[42]``, at FF in both modes. The ports that the ECO tightens keep 145.8 ps (adapter outputs) and 101.8 ps (mesh inputs) at SS on the router's extracted wires, above the 100 ps that the plan asks the base to leave (``make eco_base_ports``).
 
+A second whole run with ``--release`` (``make signoff-base SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/d2d_llr_release``) read the same layout at commit e94b2c9, which adds only the record, and passed the release bars::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS d2d_llr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Setup fell by 23.7 ps, more than the 2% of the period that the record allows between runs, so the figures were recorded again and the release run of this layout compares with them. Nothing in the path changed but placement.
