@@ -1,5 +1,5 @@
 eco-03: ECO revision on the signed-off base, with the port buffers moved beside their pins
-=========================================================================================
+==========================================================================================
 
 ``make eco`` ran the ECO's scripted stages on route-08's final database, and ``make signoff-eco SIGNOFF_FLAGS=--record`` ran the whole sign-off of ``signoff/d2d_llr_eco.toml`` and the own checks on the result. Two whole runs failed before the third, on commit 36ef1cc. It ended in SIGNOFF PASS with link 1's moved pins in place, and its figures are in ``runs/signoff.csv``.
 
