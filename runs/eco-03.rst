@@ -118,7 +118,7 @@ Sign-off
 
 The frozen check found no change in ports, pins (beyond the 515 that ``except`` lists), clock tree, logic, outline or pin order. Each new port entry binds the ports that it names: in the constraints that sign-off applied in ``func_eco`` (``timing/func_eco/SS/sta.tsv`` of the run), 1,120 outputs carry the 445 ps output delay and 1,028 inputs the 462 ps input delay, which are exactly the ``adp*`` outputs and ``mesh*`` inputs of the layout, and the sdc check's ``unmatched`` item found no entry that binds nothing.
 
-The hand-off views of this layout were built with ``make handoff_d2d_llr_eco``. ``make check_views_d2d_llr_eco`` passed the LEF checks, with every ``mesh1_rx_*`` pin moved by 80.016 um and every other pin where the base's LEF has it, and the model checks, with the Liberty models within 1.12 ps of flat timing at SS, TT and FF. It ran before the sign-off run had ended, so its GDS check failed then for want of a report. Run afterwards by hand, ``scripts/check_gds.py`` failed twice more on faults of its own: it did not expand ``$eco`` in the configured GDS path, and it wanted every DEF that the run read to be the views' DEF, while this run also reads the base's DEF as the start of its frozen check. With both mended (commit 20fada4) it passed 3 of 3 on this layout and on route-08's, and failed on route-08's GDS given as the ECO's.
+The hand-off views of this layout were built with ``make handoff_d2d_llr_eco``. ``make check_views_d2d_llr_eco`` passed the LEF checks, with every ``mesh1_rx_*`` pin moved by 80.016 um and every other pin where the base's LEF has it, and the model checks, with the Liberty models within 1.12 ps of flat timing at SS, TT and FF. It ran before the sign-off run had ended, so its GDS check failed then for want of a report. Run afterwards by hand, ``scripts/check_gds.py`` failed twice more on faults of its own: it did not expand ``$eco`` in the configured GDS path, and it wanted every DEF that the run read to be the views' DEF, while this run also reads the base's DEF as the start of its frozen check. With both mended (commit 20fada4) it passed 3 of 3 on this layout and on route-08's, and failed on route-08's GDS given as the ECO's. ``make check_views_d2d_llr_eco`` then passed every check at commit 6260013 (LEF 11, models 12, GDS 3).
 
 The ECO's own run with the release bars has not been made.
 
