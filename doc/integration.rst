@@ -193,7 +193,7 @@ There are 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched b
 Hand-off views
 --------------
 
-Both revisions are handed over, the base revision ``d2d_llr`` and the ECO revision ``d2d_llr_eco``. ``make handoff`` writes the views of each revision from its routed layout into ``build/REVISION/handoff/`` and then runs ``make check_views``. The files are named after the revision.
+Both revisions are handed over, the base revision ``d2d_llr`` and the ECO revision ``d2d_llr_eco``. ``make handoff`` builds the layout of each revision where it is missing or out of date, writes the views from it into ``build/REVISION/handoff/``, and then runs ``make check_views``, whose GDS check needs the revision's whole sign-off run (``make signoff`` from a clean checkout). The files are named after the revision.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +214,7 @@ Both revisions are handed over, the base revision ``d2d_llr`` and the ECO revisi
    * - ``REVISION_physical.v``
      - Netlist with every cell and the supply connections.
    * - ``REVISION_func.sdc`` or ``REVISION_func_eco.sdc``, and ``REVISION_shift.sdc``
-     - Constraints of the two modes, as signed off.
+     - Constraints of the two modes, as signed off, with propagated clocks and the port budgets counted from a register at the mean clock arrival of the layout.
    * - ``REVISION_func_model.sdc`` or ``REVISION_func_eco_model.sdc``
      - The functional constraints without driving cells, from which the timing models were written.
 
@@ -224,7 +224,9 @@ The setup and hold arcs of a model already contain the derates of the block. Its
 
 Paths from ``rst_n`` and ``apb_presetn`` are bounded in the block's constraints by ``set_max_delay -ignore_clock_latency``. A model holds them as setup checks against the clock pin, which include the insertion delay, so you must time these two inputs on the netlist and SPEF, or give them a bound of your own.
 
-The functional constraints source the sign-off helper ``/opt/signoff/sdc.tcl``, which counts the port budgets from the mean clock arrival. You need it to time the netlist with its SPEF against these files.
+The project's constraints in ``constraints/`` find the register at the mean clock arrival with the sign-off command's helper. The hand-off constraints need no helper. ``flow/handoff_sdc.tcl`` times the routed netlist with its parasitics at SS, TT and FF, asks the helper for the register of each clock whose arrival is nearest the mean at every corner, and writes that register as the reference pin of every port budget. The file is then read back alone in a new session, which must give no warning and no unconstrained endpoint. The register can differ from the one that sign-off chose from its own extraction by a few tenths of a picosecond of arrival, and the log ``build/REVISION/logs/handoff_sdc_MODE.log`` names it. Read back with the SS parasitics of the hand-off, which come from the router's extraction, the functional files give a worst setup slack of 43.2 ps in both revisions (run release-01), against 49.4 ps in sign-off's own extraction.
+
+In shift mode the kit's clock gate views, whose gated clock arcs carry a condition on the enables, pass no rising clock through a clock gate while ``scan_en`` is held at 1 in OpenSTA. The shift file's register is therefore chosen among the registers that no clock gate drives, and in the base it lies within 0.8 ps of the mean over every register at each corner. For the same reason its read-back checks the reading alone, and you must remove that condition from the clock gates in a copy of the kit's sequential Liberty before you time the shift mode with these views.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~

@@ -17,6 +17,10 @@ HANDOFF_SIGNOFF_RUN_d2d_llr ?= build/signoff/d2d_llr_full
 HANDOFF_SIGNOFF_d2d_llr_eco ?= signoff/d2d_llr_eco.toml
 HANDOFF_SIGNOFF_RUN_d2d_llr_eco ?= build/signoff/d2d_llr_eco_full
 
+# Final GDS of each revision, whose rules build its layout
+HANDOFF_GDS_d2d_llr ?= $(RESULTS)/final.gds
+HANDOFF_GDS_d2d_llr_eco ?= $(ECO_RESULTS)/final.gds
+
 # Revision whose pins the ECO revision moves, and the move of mesh1_rx_* in um (west is negative)
 HANDOFF_BASE := d2d_llr
 HANDOFF_ECO := d2d_llr_eco
@@ -35,11 +39,8 @@ $(1)_TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/handoff/$(1)
 $(1)_VIEW_FILES := $$($(1)_VIEWS)/$(1).gds $$($(1)_VIEWS)/$(1).lef $$($(1)_VIEWS)/$(1).v $$($(1)_VIEWS)/$(1)_physical.v \
     $$($(1)_TIMING_VIEWS) $$($(1)_VIEWS)/$(1)_$(HANDOFF_MODE_$(1)).sdc $$($(1)_VIEWS)/$(1)_shift.sdc $$($(1)_MODE_SDC)
 
-# Stop early where the revision has no routed layout, since these rules never run the layout flow
-handoff_layout_$(1):
-	@for file in 11_final.odb final.def final.gds; do \
-	  [ -f $$($(1)_LAYOUT)/$$$$file ] || { echo "handoff: no $$($(1)_LAYOUT)/$$$$file, so the layout of $(1) must be built first"; exit 1; }; \
-	done
+# Build the revision's layout first, which redoes only the stages whose inputs changed
+handoff_layout_$(1): $(HANDOFF_GDS_$(1))
 	@mkdir -p build/$(1)/stamps build/$(1)/logs $$($(1)_VIEWS)
 
 # GDS, copied so that the hand-off keeps what sign-off read even when the layout is built again
@@ -49,13 +50,11 @@ build/$(1)/stamps/handoff_gds.sha: FORCE | handoff_layout_$(1)
 $$($(1)_VIEWS)/$(1).gds: build/$(1)/stamps/handoff_gds.sha
 	cp $$($(1)_LAYOUT)/final.gds $$@
 
-# Constraints of both modes, and the functional one without drivers for the timing models
+# Functional constraints without drivers for the timing models
 build/$(1)/stamps/handoff_sdc.sha: FORCE | handoff_layout_$(1)
-	$$(call stamp,$(sort $(HANDOFF_SDC_$(1)) constraints/func.sdc) $(HANDOFF_SHIFT_SDC) flow/model_sdc.py,python3 flow/model_sdc.py)
+	$$(call stamp,$(sort $(HANDOFF_SDC_$(1)) constraints/func.sdc) flow/model_sdc.py,python3 flow/model_sdc.py)
 
-$$($(1)_VIEWS)/$(1)_$(HANDOFF_MODE_$(1)).sdc $$($(1)_VIEWS)/$(1)_shift.sdc $$($(1)_MODE_SDC) &: build/$(1)/stamps/handoff_sdc.sha
-	cp $(HANDOFF_SDC_$(1)) $$($(1)_VIEWS)/$(1)_$(HANDOFF_MODE_$(1)).sdc
-	cp $(HANDOFF_SHIFT_SDC) $$($(1)_VIEWS)/$(1)_shift.sdc
+$$($(1)_MODE_SDC): build/$(1)/stamps/handoff_sdc.sha
 	python3 flow/model_sdc.py $(HANDOFF_SDC_$(1)) $$($(1)_MODE_SDC)
 
 # Abstract and netlists
@@ -67,6 +66,24 @@ $$($(1)_VIEWS)/$(1).lef $$($(1)_VIEWS)/$(1).v $$($(1)_VIEWS)/$(1)_physical.v &: 
 
 handoff_$(1): $$($(1)_VIEW_FILES)
 endef
+
+# Constraints of one mode that stand alone, with the registers at the mean clock arrival of the layout
+# The project's constraints find those registers with the sign-off command's helper, which the receiver may not have.
+define handoff_mode
+$(1)_SDC_INPUTS_$(2) := $$($(1)_VIEWS)/$(1).v $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/handoff/$(1)_$(corner).spef)
+build/$(1)/stamps/handoff_sdc_$(2).sha: $$($(1)_SDC_INPUTS_$(2)) FORCE
+	$$(call stamp,$$($(1)_SDC_INPUTS_$(2)) $(sort $(3) constraints/func.sdc) flow/handoff_sdc.tcl flow/settings/platform.tcl,$(OPENROAD))
+
+# The written file is then read back alone, so that it must stand without the helper. In shift mode the read-back
+# skips the check of unconstrained endpoints, see flow/handoff_sdc.tcl.
+$$($(1)_VIEWS)/$(1)_$(2).sdc: build/$(1)/stamps/handoff_sdc_$(2).sha
+	$$(call handoff_sdc_run,$(1),$(2),$(3),0,sdc_$(2),$(4))
+	$$(call handoff_sdc_run,$(1),$(2),$(3),1,sdc_$(2)_read_back,$(4)) || { rm -f $$@; exit 1; }
+endef
+
+handoff_sdc_run = bash -o pipefail -c 'DESIGN=$(DESIGN) RESULTS_DIR=$($(1)_LAYOUT) SDC_FILE=$(3) VIEWS_REVISION=$(1) \
+    VIEWS_DIR=$($(1)_VIEWS) HANDOFF_MODE_SDC=$(3) HANDOFF_SDC_OUT=$($(1)_VIEWS)/$(1)_$(2).sdc HANDOFF_SDC_READ_BACK=$(4) HANDOFF_SDC_ENDPOINTS=$(6) \
+    $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee build/$(1)/logs/handoff_$(5).log'
 
 # Parasitics and timing model of one corner of a revision
 # A session with several corners can give a model another corner's clock-to-output delays, so every corner has
@@ -87,6 +104,8 @@ handoff_run = bash -o pipefail -c 'DESIGN=$(1) RESULTS_DIR=$($(1)_LAYOUT) SDC_FI
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(revision),$(corner)))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_mode,$(revision),$(HANDOFF_MODE_$(revision)),$(HANDOFF_SDC_$(revision)),1)))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_mode,$(revision),shift,$(HANDOFF_SHIFT_SDC),0)))
 
 handoff: $(addprefix handoff_,$(HANDOFF_REVISIONS))
 	@$(MAKE) --no-print-directory check_views
