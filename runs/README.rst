@@ -176,3 +176,23 @@ Each row is one run of the flow on the full design at the specification's clock.
      - 0
      - 69,447
      - 35,436
+   * - `release-01 <release-01.rst>`_, base
+     - 4fe89c9
+     - route-08's layout, whole sign-off with the release bars, SIGNOFF PASS
+     - 43.0
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 69,362
+     - 35,430
+   * - `release-01 <release-01.rst>`_, ECO
+     - 4fe89c9
+     - eco-03's layout, whole sign-off with the release bars, SIGNOFF PASS
+     - 39.8
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 69,447
+     - 35,436

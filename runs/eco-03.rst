@@ -120,5 +120,5 @@ The frozen check found no change in ports, pins (beyond the 515 that ``except`` 
 
 The hand-off views of this layout were built with ``make handoff_d2d_llr_eco``. ``make check_views_d2d_llr_eco`` passed the LEF checks, with every ``mesh1_rx_*`` pin moved by 80.016 um and every other pin where the base's LEF has it, and the model checks, with the Liberty models within 1.12 ps of flat timing at SS, TT and FF. It ran before the sign-off run had ended, so its GDS check failed then for want of a report. Run afterwards by hand, ``scripts/check_gds.py`` failed twice more on faults of its own: it did not expand ``$eco`` in the configured GDS path, and it wanted every DEF that the run read to be the views' DEF, while this run also reads the base's DEF as the start of its frozen check. With both mended (commit 20fada4) it passed 3 of 3 on this layout and on route-08's, and failed on route-08's GDS given as the ECO's. ``make check_views_d2d_llr_eco`` then passed every check at commit 6260013 (LEF 11, models 12, GDS 3).
 
-The ECO's own run with the release bars has not been made.
+The whole sign-off of this layout with the release bars passed at commits 5a45fd9 and 4fe89c9 (run release-01).
 

@@ -81,4 +81,4 @@ A second whole run with ``--release`` (``make signoff-base SIGNOFF_FLAGS=--relea
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS d2d_llr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Setup fell by 23.7 ps, more than the 2% of the period that the record allows between runs, so the figures were recorded again and the release run of this layout compares with them. Nothing in the path changed but placement.
+Setup fell by 23.7 ps, more than the 2% of the period that the record allows between runs, so the figures were recorded again and the release run of this layout compares with them. Nothing in the path changed but placement. The release run of this layout was made again at commit 4fe89c9 (run release-01), and passed.
