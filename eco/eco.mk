@@ -30,14 +30,14 @@ eco_logged = bash -o pipefail -c '$(1) 2>&1 | tee $(ECO_LOGS)/$(2).log'
 
 # Pin move on the base's final layout
 $(ECO_STAMPS)/pins.sha: $(ECO_BASE)/11_final.odb FORCE
-	$(call eco_stamp,$< eco/pins.tcl flow/settings/pins.tcl flow/settings/route.tcl $(ECO_COMMON),$(LAYOUT) $(ECO_BASE))
+	$(call eco_stamp,$< eco/pins.tcl eco/routing.tcl flow/settings/pins.tcl flow/settings/route.tcl $(ECO_COMMON),$(LAYOUT) $(ECO_BASE))
 
 $(ECO_RESULTS)/1_pins.odb: $(ECO_STAMPS)/pins.sha
 	$(call eco_logged,$(ECO_ENV) $(LAYOUT) eco/pins.tcl,pins)
 
 # Repair of what the budgets and the moved pins break
 $(ECO_STAMPS)/repair.sha: $(ECO_RESULTS)/1_pins.odb FORCE
-	$(call eco_stamp,$< eco/repair.tcl eco/clock_tree.tcl flow/routed_edit.tcl flow/settings/route.tcl $(ECO_COMMON),$(LAYOUT))
+	$(call eco_stamp,$< eco/repair.tcl eco/clock_tree.tcl eco/routing.tcl flow/routed_edit.tcl flow/settings/route.tcl $(ECO_COMMON),$(LAYOUT))
 
 $(ECO_RESULTS)/2_repair.odb: $(ECO_STAMPS)/repair.sha
 	$(call eco_logged,$(ECO_ENV) $(LAYOUT) eco/repair.tcl,repair)

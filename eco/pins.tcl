@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/settings/pins.tcl
 source flow/settings/route.tcl
 source flow/routed_edit.tcl
+source eco/routing.tcl
 source eco/settings.tcl
 source eco/ports.tcl
 
@@ -203,7 +204,7 @@ puts "Legalized them at most [um $off] um from their targets"
 # Take the wires off every net of the moved pins and of the cells that follow them, and route them again
 set nets [signal_nets [lmap entry $moving { lindex $entry 0 }] $followers]
 puts "Nets to route again: [dict size $nets]"
-reroute_nets [dict values $nets] pins
+reroute_alone [dict values $nets] pins
 
 # Check that each moved net's wire reaches its new pin
 set faults {}

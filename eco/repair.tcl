@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/settings/route.tcl
 source flow/routed_edit.tcl
+source eco/routing.tcl
 source eco/settings.tcl
 source eco/ports.tcl
 source eco/clock_tree.tcl
@@ -160,7 +161,7 @@ foreach name [dict keys $free] {
     }
 }
 puts "Nets to route again: [dict size $nets]"
-reroute_nets [dict values $nets] repair
+reroute_alone [dict values $nets] repair
 
 # Stop if the clock network changed after all
 if {[clock_summary [clock_network $block $clock_ports]] ne $clock_start} {

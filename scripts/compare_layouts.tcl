@@ -3,6 +3,7 @@
 source flow/settings/platform.tcl
 source eco/settings.tcl
 source eco/clock_tree.tcl
+source eco/routing.tcl
 
 # Stop with a failure, also where the comparison cannot run
 proc give_up {text} {
@@ -71,6 +72,29 @@ proc wiring {block} {
     return $wires
 }
 
+# Shapes of each clock net's wire with layer or via names, and the length of its segments and patches in um
+proc clock_wiring {block nets} {
+    set layers [layers_by_id [$block getTech]]
+    set dbu [$block getDbUnitsPerMicron]
+    set wiring {}
+    foreach name $nets {
+        set wire [[$block findNet $name] getWire]
+        set shapes {}
+        set length 0.0
+        if {$wire ne "NULL"} {
+            foreach shape [wire_shapes $wire $layers] {
+                lappend shapes [lreplace $shape 0 0 [[lindex $shape 0] getName]]
+                if {[llength $shape] == 5} {
+                    lassign $shape layer x1 y1 x2 y2
+                    set length [expr {$length + double(max($x2 - $x1, $y2 - $y1)) / $dbu}]
+                }
+            }
+        }
+        dict set wiring $name [list [lsort $shapes] $length]
+    }
+    return $wiring
+}
+
 # Pin shapes of every port
 proc pins {block} {
     set shapes {}
@@ -94,6 +118,7 @@ foreach side {base eco} def [list $base_def $eco_def] {
     set cell_places($side) [dict get [clock_summary $clocks($side)] places]
     set wires($side) [wiring $block]
     set shapes($side) [pins $block]
+    set clock_wires($side) [clock_wiring $block [dict get $clocks($side) nets]]
     puts "  [dict size $states($side)] instances, $cells($side) cells, [dict size $wires($side)] signal nets,\
         [llength [dict get $clocks($side) nets]] clock nets"
 }
@@ -125,6 +150,28 @@ dict for {net sinks} $eco_sinks {
     if {![dict exists $base_sinks $net]} {
         lappend clock_faults "clock net $net is new"
     }
+}
+
+# Compare each clock net's wiring, segment by segment and via by via
+set wiring_faults {}
+set clock_shapes 0
+dict for {net wiring} $clock_wires(base) {
+    if {![dict exists $clock_wires(eco) $net]} continue
+    lassign $wiring base_shapes base_length
+    lassign [dict get $clock_wires(eco) $net] eco_shapes eco_length
+    incr clock_shapes [llength $base_shapes]
+    if {$base_shapes eq $eco_shapes} continue
+    set count {}
+    foreach shape $base_shapes {
+        dict incr count $shape 1
+    }
+    foreach shape $eco_shapes {
+        dict incr count $shape -1
+    }
+    set gone [tcl::mathop::+ 0 {*}[lmap {shape n} $count { expr {$n > 0 ? $n : [continue]} }]]
+    set new [tcl::mathop::- 0 {*}[lmap {shape n} $count { expr {$n < 0 ? $n : [continue]} }]]
+    lappend wiring_faults [format "clock net %s: %d shapes gone, %d new, wire %.3f um, was %.3f um" \
+        $net $gone $new $eco_length $base_length]
 }
 
 # Sort the instances into added, resized, moved and removed
@@ -169,7 +216,7 @@ set moved_pins [lmap port [dict keys $shapes(eco)] {
 }]
 
 # Write the report
-set passed [expr {![llength $clock_faults] && $share <= $disturbed_limit}]
+set passed [expr {![llength $clock_faults] && ![llength $wiring_faults] && $share <= $disturbed_limit}]
 set lines [list "Layout comparison" "Base: $base_def" "ECO:  $eco_def" ""]
 if {[llength $clock_faults]} {
     lappend lines "Clock network: CHANGED, [llength $clock_faults] differences"
@@ -180,6 +227,14 @@ if {[llength $clock_faults]} {
     set sink_count [tcl::mathop::+ {*}[lmap {net sinks} $base_sinks { llength $sinks }]]
     lappend lines "Clock network: unchanged, [dict size $cell_places(base)] cells with masters and places,\
         [dict size $base_sinks] nets, $sink_count sinks"
+}
+if {[llength $wiring_faults]} {
+    lappend lines "Clock wiring: CHANGED on [llength $wiring_faults] nets"
+    foreach fault $wiring_faults {
+        lappend lines "  $fault"
+    }
+} else {
+    lappend lines "Clock wiring: unchanged, $clock_shapes segments, vias and patches on [dict size $clock_wires(base)] nets"
 }
 lappend lines ""
 foreach kind {added resized moved removed} {
@@ -192,7 +247,7 @@ set rerouted_clocks [lmap net $rerouted { expr {[dict exists $base_sinks $net] ?
 lappend lines [format "Nets rerouted: %d of %d, %d of them clock nets, new nets %d, nets gone %d" [llength $rerouted] \
     [dict size $wires(base)] [llength $rerouted_clocks] [llength $new_nets] [llength $gone_nets]]
 lappend lines [format "Pins moved: %d  %s" [llength $moved_pins] [join [lrange [lsort -dictionary $moved_pins] 0 4]]]
-lappend lines "" [expr {$passed ? "PASS clock network unchanged and share within the limit" : "FAIL see above"}]
+lappend lines "" [expr {$passed ? "PASS clock network and its wiring unchanged, share within the limit" : "FAIL see above"}]
 
 set out [open $::env(COMPARE_REPORT) w]
 puts $out [join $lines \n]
