@@ -67,16 +67,23 @@ early: $(RESULTS)/placed.def
 signoff-timing: $(RESULTS)/final.def
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff/$(DESIGN)_timing
 
-# Whole sign-off of the base and then of the ECO revision, each followed by the own checks on the same layout
-# Every step runs even when an earlier one fails, and the target fails if any did.
+# Whole sign-off of both revisions, each followed by the own checks on the same layout
+# Both layouts are built first, and the two runs then go side by side at their pinned thread counts, each with
+# its log in build/signoff. Every step runs even when another fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the figures of a passing run into runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_OUT := build/signoff/$(DESIGN)_full
 SIGNOFF_FLAGS ?=
-signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-base || failed="$$failed base"; \
-	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
-	echo "make signoff:$${failed:- both revisions passed}"; \
+signoff: $(RESULTS)/final.gds $(RESULTS)/final.v $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.v
+	@mkdir -p build/signoff
+	@echo "make signoff: both revisions side by side, logs build/signoff/base.log and build/signoff/eco.log"
+	@$(MAKE) --no-print-directory signoff-base > build/signoff/base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco > build/signoff/eco.log 2>&1 & eco=$$!; \
+	failed=""; \
+	wait $$base || failed="$$failed base"; \
+	echo "make signoff, base: $$(tail -n 1 build/signoff/base.log)"; \
+	wait $$eco || failed="$$failed eco"; \
+	echo "make signoff, eco:  $$(tail -n 1 build/signoff/eco.log)"; \
+	echo "make signoff:$${failed:- both revisions passed}$${failed:+ failed}"; \
 	[ -z "$$failed" ]
 
 # Base: the placed design's floorplan check and the RTL's reset check come with it
