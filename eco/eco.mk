@@ -30,17 +30,30 @@ eco_logged = bash -o pipefail -c '$(1) 2>&1 | tee $(ECO_LOGS)/$(2).log'
 
 # Pin move on the base's final layout
 $(ECO_STAMPS)/pins.sha: $(ECO_BASE)/11_final.odb FORCE
-	$(call eco_stamp,$< eco/pins.tcl eco/routing.tcl flow/settings/pins.tcl flow/settings/route.tcl $(ECO_COMMON),$(LAYOUT) $(ECO_BASE))
+	$(call eco_stamp,$< eco/pins.tcl eco/routing.tcl eco/clock_tree.tcl flow/settings/pins.tcl flow/settings/route.tcl $(ECO_COMMON),$(LAYOUT) $(ECO_BASE))
 
 $(ECO_RESULTS)/1_pins.odb: $(ECO_STAMPS)/pins.sha
 	$(call eco_logged,$(ECO_ENV) $(LAYOUT) eco/pins.tcl,pins)
 
-# Repair of what the budgets and the moved pins break
+# Repair of what the budgets and the moved pins break, in rounds of their own sessions
+# Each round routes its nets with every other net held, so its wires can come out longer or on more vias than the
+# global routes that it estimated, and the next round repairs what that breaks. A round with nothing to repair
+# leaves the layout as it is, and the last round fails if anything still misses.
+ECO_REPAIR_ROUNDS := 1 2 3
+
 $(ECO_STAMPS)/repair.sha: $(ECO_RESULTS)/1_pins.odb FORCE
-	$(call eco_stamp,$< eco/repair.tcl eco/clock_tree.tcl eco/routing.tcl flow/routed_edit.tcl flow/settings/route.tcl $(ECO_COMMON),$(LAYOUT))
+	$(call eco_stamp,$< eco/repair.tcl eco/clock_tree.tcl eco/routing.tcl flow/routed_edit.tcl flow/settings/route.tcl $(ECO_COMMON),$(LAYOUT) $(ECO_REPAIR_ROUNDS))
 
 $(ECO_RESULTS)/2_repair.odb: $(ECO_STAMPS)/repair.sha
-	$(call eco_logged,$(ECO_ENV) $(LAYOUT) eco/repair.tcl,repair)
+	@from=1_pins; \
+	for round in $(ECO_REPAIR_ROUNDS); do \
+	  echo "repair round $$round of $(words $(ECO_REPAIR_ROUNDS))"; \
+	  last=$$([ $$round = $(lastword $(ECO_REPAIR_ROUNDS)) ] && echo 1 || echo 0); \
+	  bash -o pipefail -c "$(ECO_ENV) REPAIR_FROM=$$from REPAIR_TO=repair_$$round REPAIR_LAST=$$last \
+	      $(LAYOUT) eco/repair.tcl 2>&1 | tee $(ECO_LOGS)/repair_$$round.log" || exit 1; \
+	  from=repair_$$round; \
+	done; \
+	cp $(ECO_RESULTS)/$$from.odb $@
 
 # Fill, final checks, DEF and netlist, as in the base flow
 $(ECO_STAMPS)/final.sha: $(ECO_RESULTS)/2_repair.odb FORCE

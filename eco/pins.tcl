@@ -7,6 +7,7 @@ source flow/routed_edit.tcl
 source eco/routing.tcl
 source eco/settings.tcl
 source eco/ports.tcl
+source eco/clock_tree.tcl
 
 # Open the base's final layout under the ECO constraints
 open_built_stage 11_final $::env(ECO_BASE)
@@ -204,7 +205,8 @@ puts "Legalized them at most [um $off] um from their targets"
 # Take the wires off every net of the moved pins and of the cells that follow them, and route them again
 set nets [signal_nets [lmap entry $moving { lindex $entry 0 }] $followers]
 puts "Nets to route again: [dict size $nets]"
-reroute_alone [dict values $nets] pins
+set clock_nets [dict get [clock_network $block $clock_ports] nets]
+reroute_alone [dict values $nets] $clock_nets pins
 
 # Check that each moved net's wire reaches its new pin
 set faults {}

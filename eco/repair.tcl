@@ -8,7 +8,12 @@ source eco/settings.tcl
 source eco/ports.tcl
 source eco/clock_tree.tcl
 
-open_built_stage 1_pins
+# Stage read and stage written, and whether misses may be left for a later round
+set repair_from $::env(REPAIR_FROM)
+set repair_to $::env(REPAIR_TO)
+set last_round $::env(REPAIR_LAST)
+
+open_built_stage $repair_from
 set_layer_ranges
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -23,25 +28,34 @@ check_constrained
 set before [port_slack_table [concat $eco_port_groups moved_pins]]
 puts [join $before \n]
 
-# Find what misses: setup under the margin, hold under zero, and any slew, load or fanout limit
-set misses {}
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-    puts [format "%-5s setup worst %7.1f ps, hold worst %7.1f ps" $corner $setup $hold]
-    if {$setup < $eco_setup_margin} {
-        dict set misses setup 1
+# Find what misses on the extracted wires: setup under the margin, hold under zero, any slew, load or fanout
+# violation, and a slew or load within the room that sign-off's extraction needs
+proc find_misses {} {
+    global eco_setup_margin eco_limit_room
+    set misses {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        puts [format "%-5s setup worst %7.1f ps, hold worst %7.1f ps" $corner $setup $hold]
+        if {$setup < $eco_setup_margin} {
+            dict set misses setup 1
+        }
+        if {$hold < 0} {
+            dict set misses hold 1
+        }
     }
-    if {$hold < 0} {
-        dict set misses hold 1
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+    set slew_room [expr {100.0 * [sta::max_slew_check_slack_limit]}]
+    set load_room [expr {100.0 * [sta::max_capacitance_check_slack_limit]}]
+    puts [format "Slew, load and fanout violations: %d, least room under the slew limit %.1f %%, under the load limit %.1f %%" \
+        $limits $slew_room $load_room]
+    if {$limits || $slew_room < $eco_limit_room || $load_room < $eco_limit_room} {
+        dict set misses limits 1
     }
+    return $misses
 }
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts "Slew, load and fanout violations: $limits"
-if {$limits} {
-    dict set misses limits 1
-}
+set misses [find_misses]
 
 # Keep the clock network as it is, with every cell that it clocks
 # A resized register would load its leaf otherwise, and the legalizer could move it off its place.
@@ -143,7 +157,9 @@ set free {}
 foreach name [concat [dict get $changed added] [dict get $changed resized]] {
     dict set free $name 1
 }
-legalize_alone [lmap name [dict keys $free] { $block findInst $name }]
+if {[dict size $free]} {
+    legalize_alone [lmap name [dict keys $free] { $block findInst $name }]
+}
 set legal_states [cell_states]
 set shifted [lmap name [dict keys $free] {
     expr {[dict exists $old_states $name] && [lrange [dict get $old_states $name] 1 end] ne [lrange [dict get $legal_states $name] 1 end] ? $name : [continue]}
@@ -161,7 +177,9 @@ foreach name [dict keys $free] {
     }
 }
 puts "Nets to route again: [dict size $nets]"
-reroute_alone [dict values $nets] repair
+if {[dict size $nets]} {
+    reroute_alone [dict values $nets] [dict get $clocks nets] $repair_to
+}
 
 # Stop if the clock network changed after all
 if {[clock_summary [clock_network $block $clock_ports]] ne $clock_start} {
@@ -169,17 +187,29 @@ if {[clock_summary [clock_network $block $clock_ports]] ne $clock_start} {
 }
 
 # Write the layout before extraction, which drops the router's patches
-save_stage 2_repair
+save_stage $repair_to
 
 # Report the ports and both corners on extracted wires
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 check_constrained
 set after [port_slack_table [concat $eco_port_groups moved_pins]]
-set out [open $results/2_repair_ports.rpt w]
+set out [open $results/${repair_to}_ports.rpt w]
 puts $out "Before the repair, with the moved pins\n[join $before \n]\n\nAfter the repair\n[join $after \n]\n"
 foreach kind {added resized moved removed} {
     puts $out [format "%-8s %5d %s" $kind [llength [dict get $changed $kind]] [lrange [dict get $changed $kind] 0 9]]
 }
 close $out
 puts [join $after \n]
-report_corners 2_repair
+report_corners $repair_to
+
+# Stop in the last round if anything still misses, and take its layout away
+# A round routes its nets with every other net held, so a wire can come out longer or on more vias than the global
+# route that the repair estimated, and the next round repairs what that breaks.
+set left [find_misses]
+if {[dict size $left]} {
+    if {$last_round} {
+        file delete $results/$repair_to.odb
+        error "misses are left after the last repair round: [dict keys $left]"
+    }
+    puts "Left for the next round: [dict keys $left]"
+}

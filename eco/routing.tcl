@@ -84,19 +84,17 @@ proc wire_as_special {net layers_by_id} {
     llength $shapes
 }
 
-# Route the given nets again and leave the wiring of every other net exactly as it is
-# The detailed router repairs its violations by rerouting neighbours too, clock nets among them, and neither
-# wire type FIXED nor don't-touch keeps it off them. Every other signal net is therefore made special for the
-# while, with its shapes copied as special wires and its own wire set aside, and gets that wire back after.
-# The global router must be in its incremental mode, started before the edits.
-proc reroute_alone {nets name} {
+# Route the given nets again and leave the wiring of the held nets exactly as it is
+# The detailed router repairs its violations by rerouting neighbours too, and neither wire type FIXED nor
+# don't-touch keeps it off a net. Each held net is therefore made special for the while, with its shapes copied as
+# special wires, and gets its own wire back after. The global router must be in its incremental mode, started
+# before the edits.
+proc reroute_alone {nets held_names name} {
     global results
     set block [ord::get_db_block]
 
     # Take the wires off the nets to route
-    set routed [dict create]
     foreach net $nets {
-        dict set routed [$net getName] 1
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -104,12 +102,15 @@ proc reroute_alone {nets name} {
     }
     global_route -end_incremental
 
-    # Hold every other signal net
+    # Hold the held nets
     set layers_by_id [layers_by_id [[ord::get_db] getTech]]
     set held {}
     set shapes 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $routed [$net getName]]} continue
+    foreach name $held_names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "no net $name to hold"
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             incr shapes [wire_as_special $net $layers_by_id]
@@ -118,10 +119,9 @@ proc reroute_alone {nets name} {
         $net setSpecial
         lappend held $net $wire
     }
-    puts "Held [expr {[llength $held] / 2}] nets as $shapes fixed shapes, routing [dict size $routed] nets"
+    puts "Held [expr {[llength $held] / 2}] nets as $shapes fixed shapes, routing [llength $nets] nets"
 
-    # Route the free nets alone
-    global_route
+    # Route them, with the held nets as fixed shapes
     detailed_route -output_drc $results/${name}_drc.rpt -verbose 1
 
     # Give the held nets their own wires back

@@ -21,6 +21,10 @@ set eco_setup_margin 10.0
 # flow's 15% also buffered nets away from the move, whose slews the base had signed off, and 5% buffers none.
 set eco_slew_margin 5
 
+# Room in percent of each slew and load limit that every repair round must leave on the router's extraction
+# Sign-off's extraction read the lengthened wires up to 2.3% over the router's.
+set eco_limit_room 2.5
+
 # Clock ports, from which the frozen clock network is traced
 set clock_ports {clk apb_pclk}
 

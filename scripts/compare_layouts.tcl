@@ -113,6 +113,7 @@ proc pins {block} {
 # Take the figures of both layouts
 foreach side {base eco} def [list $base_def $eco_def] {
     set block [read_layout $def]
+    set blocks($side) $block
     lassign [instances $block] states($side) cells($side)
     set clocks($side) [clock_network $block $clock_ports]
     set cell_places($side) [dict get [clock_summary $clocks($side)] places]
@@ -244,8 +245,28 @@ lappend lines [format "Disturbed: %d of the base's %d cells (fill, taps and macr
     $disturbed $cells(base) $share $disturbed_limit]
 lappend lines ""
 set rerouted_clocks [lmap net $rerouted { expr {[dict exists $base_sinks $net] ? $net : [continue]} }]
+
+# Find the rerouted nets that touch no moved pin and no added, resized or moved cell, which the router moved only
+# because they lay beside the ECO's own nets
+set touched {}
+foreach name [concat $changed(added) $changed(resized) $changed(moved)] {
+    dict set touched $name 1
+}
+set beside [lmap name $rerouted {
+    set net [$blocks(eco) findNet $name]
+    set own [expr {[llength [lmap bterm [$net getBTerms] { expr {[$bterm getName] in $moved_pins ? 1 : [continue]} }]] > 0}]
+    foreach iterm [$net getITerms] {
+        if {[dict exists $touched [[$iterm getInst] getName]]} {
+            set own 1
+            break
+        }
+    }
+    expr {$own ? [continue] : $name}
+}]
 lappend lines [format "Nets rerouted: %d of %d, %d of them clock nets, new nets %d, nets gone %d" [llength $rerouted] \
     [dict size $wires(base)] [llength $rerouted_clocks] [llength $new_nets] [llength $gone_nets]]
+lappend lines [format "Nets rerouted beside the ECO's own, with no moved pin or changed cell: %d  %s" [llength $beside] \
+    [join [lrange [lsort -dictionary $beside] 0 4]]]
 lappend lines [format "Pins moved: %d  %s" [llength $moved_pins] [join [lrange [lsort -dictionary $moved_pins] 0 4]]]
 lappend lines "" [expr {$passed ? "PASS clock network and its wiring unchanged, share within the limit" : "FAIL see above"}]
 
