@@ -18,7 +18,7 @@ BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ","
 MACRO_MODELS := $(wildcard macros/*.sv)
 PERIOD_NS := 0.888889
 
-.PHONY: all bench model lint early ci signoff-early signoff signoff-base signoff-timing bumps hold_buffers clean
+.PHONY: all bench model lint early ci signoff-early signoff signoff-base signoff-base-run signoff-timing bumps hold_buffers clean
 
 all: placed
 
@@ -76,8 +76,8 @@ SIGNOFF_FLAGS ?=
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.v $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.v
 	@mkdir -p build/signoff
 	@echo "make signoff: both revisions side by side, logs build/signoff/base.log and build/signoff/eco.log"
-	@$(MAKE) --no-print-directory signoff-base > build/signoff/base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco > build/signoff/eco.log 2>&1 & eco=$$!; \
+	@$(MAKE) --no-print-directory signoff-base-run > build/signoff/base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco-run > build/signoff/eco.log 2>&1 & eco=$$!; \
 	failed=""; \
 	wait $$base || failed="$$failed base"; \
 	echo "make signoff, base: $$(tail -n 1 build/signoff/base.log)"; \
@@ -87,7 +87,12 @@ signoff: $(RESULTS)/final.gds $(RESULTS)/final.v $(ECO_RESULTS)/final.gds $(ECO_
 	[ -z "$$failed" ]
 
 # Base: the placed design's floorplan check and the RTL's reset check come with it
+# The -run target takes the layout as it stands, so that the two runs of make signoff never check the stamps of
+# the same stages at once.
 signoff-base: $(RESULTS)/final.gds $(RESULTS)/final.v
+	@$(MAKE) --no-print-directory signoff-base-run
+
+signoff-base-run:
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(RESULTS)/final.v || failed="$$failed scan_shift"; \

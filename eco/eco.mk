@@ -10,7 +10,7 @@ ECO_COMMON = flow/common.tcl flow/settings/platform.tcl flow/settings/floorplan.
 ECO_ENV = RESULTS_DIR=$(ECO_RESULTS) SDC_FILE=$(ECO_SDC_FILE) ECO_BASE=$(ECO_BASE)
 ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco_full
 
-.PHONY: eco eco_pins eco_repair eco_final eco_gds eco_picture eco_base_ports eco_compare signoff-eco
+.PHONY: eco eco_pins eco_repair eco_final eco_gds eco_picture eco_base_ports eco_compare signoff-eco signoff-eco-run
 
 eco: eco_gds eco_picture
 eco_pins: $(ECO_RESULTS)/1_pins.odb
@@ -22,8 +22,8 @@ eco_picture: $(ECO_RESULTS)/final.png
 # Stamp of an ECO stage, as flow.mk's
 define eco_stamp
 	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+	@new=$@.new.$$$$; { echo '$(strip $(2))'; sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
 eco_logged = bash -o pipefail -c '$(1) 2>&1 | tee $(ECO_LOGS)/$(2).log'
@@ -95,6 +95,9 @@ eco_compare: $(ECO_BASE)/final.def $(COMPARE_DEF)
 
 # Whole sign-off of the ECO revision, then the own checks of scan and clock tree on its layout
 signoff-eco: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.v
+	@$(MAKE) --no-print-directory signoff-eco-run
+
+signoff-eco-run:
 	@failed=""; \
 	signoff run signoff/$(DESIGN)_eco.toml -D base=$(ECO_BASE) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) \
 	    || failed="$$failed signoff"; \

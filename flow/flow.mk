@@ -48,10 +48,11 @@ layout: gds
 
 # Stamp of a stage: a hash of its commands and input files, rewritten only when that changes
 # A stage then runs again when the content of what it reads changes, not when a file is only touched.
+# Each check writes a temporary file of its own, since the two runs of make signoff can check a stamp at once.
 define stamp
 	@mkdir -p $(STAMPS) $(LOGS)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+	@new=$@.new.$$$$; { echo '$(strip $(2))'; sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
 # Run a stage with its output shown and kept in a log
