@@ -160,6 +160,31 @@ The layout of run route-05 passed every check of sign-off but one, and was then 
      - The README gives the corrected plan of about 63,000 cells with its reason, the placed and routed counts with hold buffers apart, and the workload's power from sign-off.
      - README, figures of route-07
 
+Review of release 1.0
+---------------------
+
+Two faults were found in the ECO revision of release 1.0, with a failing case each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The ECO's detailed routing moved the wires of 5 clock nets beside the rerouted nets (run eco-03), although the specification freezes clock nets, and ``make eco_compare`` passed it because it compared the clock network's cells, places and sinks but not its wires. The extracted clock delays that the neighbours were given could then differ from the shipped layout's.
+     - medium
+     - Every ECO routing step holds the clock nets as fixed shapes while it routes its own nets, and gives each its own wire back afterwards (plan, section ECO revision). ``make eco_compare`` compares each clock net's segments, vias and patches with their layers and coordinates, fails on any difference, naming the nets, and counts the signal nets that the router moved beside the ECO's own. Holding those too left slews over the limit, so the router may still move them.
+     - eco-04: the comparison fails on eco-03's layout with its 5 nets and passes on eco-04's, where no clock net's wiring changed and 27 signal nets beside the ECO's own were rerouted
+   * - E2
+     - The integration notes gave 64 added buffers where eco-03 added 85, and said that the ECO changed no clock net.
+     - low
+     - Every ECO figure in the integration notes and the README is restated from run eco-04 and names it.
+     - eco-04, ``doc/integration.rst`` and the README
+
 Protocol model findings
 -----------------------
 

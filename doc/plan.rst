@@ -418,6 +418,8 @@ After base sign-off, a script on the routed base database applies the ECO. It ma
 
 The port buffers of the moved pins move with them, together with each one-input cell that feeds an output buffer alone, so that every port keeps its buffer beside the pin. Left in place, those cells would drive the 80 um of new wire from the north edge over link 1's receive column, where they are crowded, and the static drop there broke the limit (run eco-03). It keeps the RTL unchanged, and the netlist stays equivalent to the frozen RTL. Clock buffers, clock gates and clock nets are frozen, and every flop keeps its clock leaf. At most 5% of instances are added, resized or moved.
 
+Each routing step of the ECO routes only the nets of the moved pins and of the cells that it adds, moves or resizes. The detailed router repairs its own violations by rerouting whatever lies beside them, clock nets included, and neither wire type FIXED nor don't-touch keeps it off a net. During the route every clock net is therefore made special, with its wiring copied as special wires that the router takes as fixed shapes, and afterwards each clock net gets its own wire back (``eco/routing.tcl``). The clock nets keep the base's wiring segment for segment and via for via, and ``make eco_compare`` fails on any clock net whose wiring differs from the base's. Other signal nets beside the ECO's own can still be moved by the router. Holding them as well gave the moved nets routes with so many detours and vias that three repair rounds left slews up to 5.7% over the limit (run eco-04). The repair runs in up to three rounds, each in a session of its own, and each round repairs what the routes of the round before break.
+
 The ECO revision has its own sign-off configuration, ``d2d_llr_eco``, with the same limits, the modes ``func_eco`` and ``shift``, a table of what is frozen against the base, and its own port targets.
 
 The ECO takes 89 ps from the adapter outputs (445 to 356 ps inside the block) and 62 ps from the mesh inputs (401 to 339 ps). Base timing should leave at least 100 ps of slack on both, so that after the ECO they keep at least 11 ps and 38 ps without any change, and the ECO needs few edits.
