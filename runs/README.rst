@@ -196,3 +196,43 @@ Each row is one run of the flow on the full design at the specification's clock.
      - 0
      - 69,447
      - 35,436
+   * - `eco-04 <eco-04.rst>`_, first attempt
+     - 9b23b5e
+     - ECO revision with every signal net held in routing, whole sign-off stopped on slew
+     - 14.1
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 69,465
+     - 35,438
+   * - `eco-04 <eco-04.rst>`_
+     - eb0584c
+     - ECO revision to GDS with the clock nets held, signed off in release-02
+     - 39.8
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 69,445
+     - 35,436
+   * - `release-02 <release-02.rst>`_, base
+     - 87d4f2c
+     - route-08's layout from a clean checkout, whole sign-off with the release bars, SIGNOFF PASS
+     - 43.0
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 69,362
+     - 35,430
+   * - `release-02 <release-02.rst>`_, ECO
+     - 87d4f2c
+     - eco-04's layout from a clean checkout, whole sign-off with the release bars, SIGNOFF PASS
+     - 39.8
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 69,445
+     - 35,436
