@@ -236,3 +236,13 @@ Each row is one run of the flow on the full design at the specification's clock.
      - 0
      - 69,445
      - 35,436
+   * - `eco-04 <eco-04.rst>`_, record run
+     - d43bb6a
+     - eco-04's layout rebuilt in an empty build folder, whole sign-off with ``--record``, SIGNOFF PASS
+     - 39.8
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 69,445
+     - 35,436

@@ -1,7 +1,7 @@
 eco-04: ECO revision with the base's clock wiring kept
 =====================================================
 
-The specification freezes the clock nets in the ECO. In eco-03 the detailed router still moved the wires of 5 clock nets beside the nets that the ECO rerouted, and ``make eco_compare`` passed, because it compared the clock network's cells, places and sinks but no wires. This run keeps every clock net's wiring exactly as route-08 routed it, and the comparison now checks it. ``make eco`` built the layout at commit eb0584c from route-08's final database, and its whole sign-off ran in release run release-02.
+The specification freezes the clock nets in the ECO. In eco-03 the detailed router still moved the wires of 5 clock nets beside the nets that the ECO rerouted, and ``make eco_compare`` passed, because it compared the clock network's cells, places and sinks but no wires. This run keeps every clock net's wiring exactly as route-08 routed it, and the comparison now checks it. ``make eco`` built the layout at commit eb0584c from route-08's final database. Its whole sign-off ran with the release bars in run release-02, and once more with ``--record`` at commit d43bb6a, which wrote its figures into ``runs/signoff.csv``.
 
 .. image:: eco-04.png
    :width: 100%
@@ -149,7 +149,44 @@ The whole sign-off of this layout ran with the release bars in the clean checkou
      - 1.61
      - 1.60
 
-With the clock wiring unchanged, the clock figures of the own script match eco-03's within 0.3 ps (insertion delay 279.2 ps at SS, skew 45.4 ps at SS and 35.6 ps at FF), and the small moves come from the signal wires routed again beside the clock nets. The worst slew is 1.1% under its limit in sign-off's extraction, where the router's extraction had left at least 5% of room on every pin, so the 2.5% of room that the last repair round demands would not by itself keep sign-off's slews within the limit. The record check compared every figure with eco-03's record and found each within its bounds. The figures were not written to ``runs/signoff.csv``, because sign-off does not record in a run with the release bars, and a record run of this layout has not been made.
+With the clock wiring unchanged, the clock figures of the own script match eco-03's within 0.3 ps (insertion delay 279.2 ps at SS, skew 45.4 ps at SS and 35.6 ps at FF), and the small moves come from the signal wires routed again beside the clock nets. The worst slew is 1.1% under its limit in sign-off's extraction, where the router's extraction had left at least 5% of room on every pin, so the 2.5% of room that the last repair round demands would not by itself keep sign-off's slews within the limit. The record check compared every figure with eco-03's record and found each within its bounds. Sign-off does not record in a run with the release bars, so the figures were recorded in a run of their own, below.
+
+Record run
+----------
+
+At commit d43bb6a, on a new machine whose build folder was empty, ``make`` rebuilt the base from synthesis and the ECO from it, and ``make signoff-eco SIGNOFF_FLAGS=--record`` ran the whole sign-off of the ECO alone at ``-j 4``, then the own checks. It took 2 h 2 min. The base DEF has route-08's hash (e8b2da1e...), ``make eco_compare`` printed the same lines as above, and every figure of sign-off equals release-02's::
+
+   PASS  frozen       7 of 7 items passed, 696 s
+   PASS  electrical   13 of 13 items passed, 2064 s
+   PASS  slack        45 of 45 items passed, 2073 s
+   PASS  ir           2 of 2 items passed, 2141 s
+   PASS  drc          3 of 3 items passed, 6400 s
+   PASS  routing      6 of 6 items passed, 6546 s
+   PASS  clocks       16 of 16 items passed, 6602 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS d2d_llr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   scan shift: pass
+   clock metrics: pass
+   make signoff-eco: every step passed
+
+Commit 6039e3e holds the record. Against eco-03's, the disturbed share moved from 1.60607 to 1.60318%, power from 209.574 to 209.591 mW, cell area from 10,786.3 to 10,786.2 um2 and wire length from 897,841 to 897,800 um. Setup and hold slack are unchanged.
+
+Hand-off views
+--------------
+
+``make handoff_d2d_llr handoff_d2d_llr_eco`` built the views of both revisions from the same layouts in 24 minutes, and ``make check_views_d2d_llr_eco`` then passed in 9 minutes, with the record run's report::
+
+   PASS every mesh1_rx_* pin is moved by -80.016 um with its layer and size
+   PASS every other pin stays where the base has it
+   11 passed, 0 failed
+   SS setup: 4513 ports timed in both, largest difference -1.12 ps at apb_prdata[4] (flat 4457.24, model 4456.13 ps)
+   FF hold: 4513 ports timed in both, largest difference -0.36 ps at apb_prdata[10] (flat 188.46, model 188.10 ps)
+   12 passed, 0 failed
+   PASS the hand-off GDS is the build/d2d_llr_eco/final.gds that sign-off read (sha256 a92796e029a7)
+   3 passed, 0 failed
+   check_views d2d_llr_eco: every check passed
+
+Each timing model was written in a session of its own corner, and each was timed against the flat netlist with that corner's parasitics alone. The functional hand-off constraints read back with a worst setup slack of 43.2 ps and the shift files with 177.0 ps at SS, in both revisions. The base's view checks were not run on this build, because they compare its GDS with a whole base sign-off run, and none was made on this machine. They passed on the same base layout in release-01.
 
 Not checked
 -----------

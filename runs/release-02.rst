@@ -60,4 +60,4 @@ Continuous integration
 Not checked
 -----------
 
-The view checks named above did not run to the end. The ECO's figures were not recorded. Sign-off refuses ``--record`` together with ``--release``, and a record run of its own was not made, so ``runs/signoff.csv`` still holds eco-03's ECO figures.
+The view checks named above did not run to the end in this clone. The ECO's were run later on the same layout, rebuilt at commit d43bb6a, and passed (eco-04, section Hand-off views). The ECO's figures were not recorded here, since sign-off refuses ``--record`` together with ``--release``, so this run compared them with eco-03's record. The record run of eco-04's layout followed at commit d43bb6a.
