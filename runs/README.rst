@@ -246,3 +246,23 @@ Each row is one run of the flow on the full design at the specification's clock.
      - 0
      - 69,445
      - 35,436
+   * - `release-03 <release-03.rst>`_, base
+     - 6039e3e
+     - route-08's layout from a clean checkout, whole sign-off with the release bars, SIGNOFF PASS
+     - 43.0
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 69,362
+     - 35,430
+   * - `release-03 <release-03.rst>`_, ECO
+     - 6039e3e
+     - eco-04's layout from a clean checkout, whole sign-off with the release bars against its own record, SIGNOFF PASS
+     - 39.8
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 69,445
+     - 35,436

@@ -186,7 +186,7 @@ Hand-off views
    3 passed, 0 failed
    check_views d2d_llr_eco: every check passed
 
-Each timing model was written in a session of its own corner, and each was timed against the flat netlist with that corner's parasitics alone. The functional hand-off constraints read back with a worst setup slack of 43.2 ps and the shift files with 177.0 ps at SS, in both revisions. The base's view checks were not run on this build, because they compare its GDS with a whole base sign-off run, and none was made on this machine. They passed on the same base layout in release-01.
+Each timing model was written in a session of its own corner, and each was timed against the flat netlist with that corner's parasitics alone. The functional hand-off constraints read back with a worst setup slack of 43.2 ps and the shift files with 177.0 ps at SS, in both revisions. The base's view checks were not run on this build, because they compare its GDS with a whole base sign-off run, and none was made on this machine. They passed on the same base layout in release-01, and again in release-03.
 
 Not checked
 -----------

@@ -7,7 +7,7 @@ At commit 87d4f2c a fresh clone, with its build folder linked to an empty folder
    make signoff, eco:  make signoff-eco: every step passed
    make signoff: both revisions passed
 
-Release 1.0.1 is therefore that commit. The layout picture of the ECO revision is in eco-04, and the base's in route-08.
+Release 1.0.1 was declared at that commit at first. Its record check, however, held the ECO's figures against eco-03's record, so once eco-04's record run had been made, release-03 repeated the command at commit 6039e3e, which is now release 1.0.1. The layout picture of the ECO revision is in eco-04, and the base's in route-08.
 
 A first attempt of the same command at commit eb0584c failed its base revision at once, with ``rm: cannot remove 'build/d2d_llr/stamps/synth.sha.new'``. Both sign-off runs had checked the same stage stamps of the layout chain at the same moment, each through its own prerequisites, and one removed the other's temporary file. The runs now call targets without the layout prerequisites, which ``make signoff`` builds first, and each stamp check writes a temporary file of its own (commit eaf28ea). The ECO run of that attempt was stopped.
 
