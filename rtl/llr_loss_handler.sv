@@ -69,6 +69,7 @@ module llr_loss_handler (
 
   logic [1:0][1:0]        phase;
   logic [1:0]             request_live;
+  logic [1:0]             request_aged;
   logic [1:0][1:0]        down_history;
   logic [1:0][19:0]       timer;
   logic [1:0][15:0]       drain_count;
@@ -138,10 +139,11 @@ module llr_loss_handler (
     assign ev_retrain[link] = link_stop[link];
 
     // Decode the steps of the link
-    // A done sampled in the first cycle of a request was driven before the PHY saw the request, so it is not taken.
+    // A done is taken only when the PHY drove it after the first cycle of the request, so the request must have
+    // been high for the two cycles before the one that holds the registered done.
     assign retraining[link] = !link_up[link] && !link_down[link];
     assign deciding[link] = retraining[link] && phase[link] == PHASE_DECIDE;
-    assign done_taken[link] = phy_done[link] && request_live[link] && adp_phy_req[link];
+    assign done_taken[link] = phy_done[link] && request_aged[link] && request_live[link] && adp_phy_req[link];
     assign timed_out[link] = adp_phy_req[link] && !done_taken[link] && timer[link] == '0;
     assign revive_taken[link] = (link_revive[link] || far_pending[link]) && down_history[link][1] && !ot_walk_busy[link];
     assign init_start[link] = link_down[link] && ((!started && link_enable[link]) || revive_taken[link]);
@@ -284,8 +286,10 @@ module llr_loss_handler (
         steer_half[link] <= 1'b0;
         steer_upper[link] <= 1'b0;
         request_live[link] <= 1'b0;
+        request_aged[link] <= 1'b0;
       end else begin
         request_live[link] <= adp_phy_req[link];
+        request_aged[link] <= request_live[link];
         if (request_start[link]) begin
           adp_phy_req[link] <= 1'b1;
         end else if (done_taken[link] || timed_out[link]) begin

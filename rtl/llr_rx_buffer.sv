@@ -44,6 +44,8 @@ module llr_rx_buffer (
   logic         match;
   logic         write_enable;
   logic         flit_done;
+  logic [1:0]   beats_written;
+  logic         flit_open;
   logic [7:0]   used_beats;
 
   logic [7:0]   issue_pointer;
@@ -124,15 +126,20 @@ module llr_rx_buffer (
 
   // Hold ready low while three more beats would not fit
   // The beat in the input register, the one under the current ready and the one under the next all need a slot.
-  // While the link is not up, ready stays high only for the rest of a started flit, which the adapter finishes.
-  // An initialization discards that flit, so ready stays low through it until the link is up.
   assign used_beats = {write_flit, write_beat} - capture_pointer;
+
+  // Keep ready for the rest of a started flit while the link is not up
+  // The count includes the beat in the input register. With one beat left, the ready on the pin may be taking it now,
+  // so ready is raised only from a cycle in which it is low, and never stays high past the last beat.
+  // An initialization discards the flit, so ready stays low through it until the link is up.
+  assign beats_written = framed ? beat_index + 2'd1 : write_beat;
+  assign flit_open = beats_written != 2'd0 && !(beats_written == 2'd3 && adp_rx_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       adp_rx_ready <= 1'b0;
     end else begin
-      adp_rx_ready <= (link_up && !link_stop || (write_beat != 2'd0 || framed && !input_first) && !link_initializing) && used_beats <= 8'd125;
+      adp_rx_ready <= (link_up && !link_stop || flit_open && !link_initializing) && used_beats <= 8'd125;
     end
   end
 
