@@ -35,6 +35,9 @@ module d2d_llr_tb;
   localparam int PHY_OK     = 1;
   localparam int PHY_SILENT = 2;
 
+  // Failed lanes in both halves, for a loss with a flit partly received
+  localparam int RX_LOSS_LANES[5] = '{2, 7, 20, 50, 60};
+
   // Register addresses, link 0 where a link has its own
   localparam logic [11:0] A_ID         = 12'h000;
   localparam logic [11:0] A_DRAIN      = 12'h004;
@@ -281,6 +284,26 @@ module d2d_llr_tb;
   bit          far_restart_pending[2];
   int          restarts_taken[2];
 
+  // Receive ready while the link is not up
+  int          rx_open[2];
+  longint      rx_guard_until[2];
+  int          rx_down_judged[2];
+  int          rx_down_finishing[2];
+  bit          far_follow[2];
+  bit          rx_tail_armed[2];
+  longint      rx_tail_edge[2];
+  longint      rx_tail_edges[2][4];
+  logic [7:0]  rx_tail_seq[2];
+  int          rx_tail_samples[2];
+  int          rx_tail_offers[2];
+
+  // PHY done pulses in the first cycle of a request
+  bit          phy_first_armed[2];
+  longint      first_done_edge[2];
+  int          first_dones_seen[2];
+  int          first_done_held[2];
+  int          first_dones_taken[2];
+
   // Bursts of refused acknowledges, retries and framing errors
   int          burst_left[2];
   int          burst_cycle[2];
@@ -521,6 +544,16 @@ module d2d_llr_tb;
       strays_taken[L] = 0;
       restarts_taken[L] = 0;
       frame_restart_beats[L] = 1;
+      rx_down_judged[L] = 0;
+      rx_down_finishing[L] = 0;
+      far_follow[L] = 0;
+      rx_tail_armed[L] = 0;
+      rx_tail_samples[L] = 0;
+      rx_tail_offers[L] = 0;
+      phy_first_armed[L] = 0;
+      first_dones_seen[L] = 0;
+      first_done_held[L] = 0;
+      first_dones_taken[L] = 0;
       far_send_number[L] = 0;
       burst_cycle[L] = 0;
       burst_period[L] = 1;
@@ -632,6 +665,10 @@ module d2d_llr_tb;
     latency_ok_since[L] = cycle + 1;
     held_mesh[L] = 0;
     held_adapter[L] = 0;
+    rx_open[L] = 0;
+    rx_guard_until[L] = 0;
+    rx_tail_edge[L] = -1;
+    first_done_edge[L] = -1;
   endfunction
 
   // Edge sampling
@@ -714,6 +751,10 @@ module d2d_llr_tb;
     replay_monitor(L);
     if (adp_tx_valid[L] && adp_tx_ready[L]) adapter_take(L);
 
+    // Judge adp_rx_ready against the flit in progress
+    rx_tail_check(L);
+    rx_ready_monitor(L);
+
     // Count a far die beat, a stray one counting as a framing error
     if (far_taken[L]) begin
       beats_adapter_in[L]++;
@@ -747,6 +788,7 @@ module d2d_llr_tb;
     if (mesh_rx_valid[L] && mesh_rx_ready[L]) mesh_deliver_beat(L);
 
     // Take a time-out before the credits of its table walk
+    first_done_check(L);
     phy_withdraw(L);
     m.drain_tick(cycle);
     if (mesh_tx_credit[L]) m.credit_pulse();
@@ -788,6 +830,54 @@ module d2d_llr_tb;
     end else if (cycle >= replay_deadline[L]) begin
       fail($sformatf("link %0d: replay not offered within 7 cycles of the retry at %0d", L, replay_retry_cycle[L]));
       replay_timing[L] = 0;
+    end
+  endfunction
+
+  // Allow adp_rx_ready on a link that is not up only for the rest of a started flit, and never during an
+  // initialization. The edge after a stop still shows the ready of the up link, and so do the two edges after a
+  // far end request, as on the transmit side. A failed initialization leaves the partial flit in place.
+  function automatic void rx_ready_monitor(int L);
+    int state = model[L].state;
+    if (state != ST_UP && cycle > rx_guard_until[L]) begin
+      rx_down_judged[L]++;
+      if (adp_rx_ready[L] && state == ST_INIT)
+        fail($sformatf("link %0d: adp_rx_ready high during an initialization", L));
+      else if (adp_rx_ready[L] && rx_open[L] == 0)
+        fail($sformatf("link %0d: adp_rx_ready high in state %0d with no flit in progress", L, state));
+      else if (adp_rx_ready[L])
+        rx_down_finishing[L]++;
+    end
+
+    // Track the flit in progress as the unit frames it
+    if (far_taken[L]) begin
+      if (adp_rx_first[L]) rx_open[L] = 1;
+      else if (rx_open[L] != 0) rx_open[L] = (rx_open[L] + 1) % 4;
+    end
+  endfunction
+
+  // Check a flit finished on a link that is not up: after the edge that takes beat 3, adp_rx_ready stays low
+  // and no beat of the next flit is taken
+  function automatic void rx_tail_check(int L);
+    if (!rx_tail_armed[L]) return;
+    if (rx_tail_edge[L] < 0) begin
+      if (far_taken[L] && !far_stray_offer[L]) begin
+        rx_tail_edges[L][far_send_beat[L]] = cycle;
+        if (far_send_beat[L] == 3) rx_tail_edge[L] = cycle;
+      end
+      return;
+    end
+    rx_tail_samples[L]++;
+    if (adp_rx_ready[L])
+      fail($sformatf("link %0d: adp_rx_ready high at edge %0d, after flit %0d ended at edge %0d, link in state %0d",
+                     L, cycle, rx_tail_seq[L], rx_tail_edge[L], model[L].state));
+    if (far_taken[L])
+      fail($sformatf("link %0d: beat %0d of the next flit taken at edge %0d, after flit %0d ended at edge %0d, link in state %0d",
+                     L, far_send_beat[L], cycle, rx_tail_seq[L], rx_tail_edge[L], model[L].state));
+    if (adp_rx_ready[L] || far_taken[L]) begin
+      rx_tail_armed[L] = 0;
+      far_follow[L] = 0;
+    end else if (adp_rx_valid[L] && adp_rx_first[L]) begin
+      rx_tail_offers[L]++;
     end
   endfunction
 
@@ -924,6 +1014,7 @@ module d2d_llr_tb;
       cut_at[L] = cycle;
       cut_discard_at[L] = cycle + 1;
       far_init_discard_until[L] = cycle + 2;
+      rx_guard_until[L] = cycle + 2;
       link_down(L);
       far_init_walk[L] = 1;
       expect_phy(L, 1, 0, cycle + 1, cycle + 3000);
@@ -973,6 +1064,7 @@ module d2d_llr_tb;
         replay_timing[L] = 0;
         far_abandon(L);
         cut_discard_at[L] = cycle + 1;
+        rx_guard_until[L] = cycle + 1;
         if (kind == 0) begin
           m.count_hi[llr_ref_model::C_RETRAIN]++;
           link_down(L);
@@ -1003,6 +1095,25 @@ module d2d_llr_tb;
     end
   endfunction
 
+  // Check that a request answered in its first cycle stays high until a later answer or its time-out
+  function automatic void first_done_check(int L);
+    if (first_done_edge[L] < 0 || cycle < first_done_edge[L] + 2) return;
+    if (!phy_busy[L] || phy_wait_fall[L]) begin
+      first_done_edge[L] = -1;
+    end else if (!adp_phy_req[L]) begin
+      // Follow a unit that took the pulse as a successful answer, so that the run goes on
+      if (cycle - phy_rise[L] < longint'(reg_timeout) - 2) begin
+        fail($sformatf("link %0d: adp_phy_req fell at edge %0d, after rising at edge %0d with a done pulse in its first cycle and no other",
+                       L, cycle - 1, first_done_edge[L]));
+        first_dones_taken[L]++;
+        phy_answer(L, 1);
+      end
+      first_done_edge[L] = -1;
+    end else begin
+      first_done_held[L]++;
+    end
+  endfunction
+
   // Treat a PHY request that falls without adp_phy_done as a time-out
   function automatic void phy_withdraw(int L);
     longint waited = cycle - phy_rise[L];
@@ -1028,6 +1139,7 @@ module d2d_llr_tb;
   function automatic void phy_monitor(int L);
     llr_ref_model m = model[L];
     bit req = adp_phy_req[L];
+    bit first = 0;
     // The done input is registered at the pin, so the request may still be high at the first edge after it
     if (phy_wait_fall[L]) begin
       if (req && !phy_fall_late[L]) begin
@@ -1041,8 +1153,13 @@ module d2d_llr_tb;
       phy_prev[L] = req;
       return;
     end
-    // Check a new request and plan its answer
+    // Check a new request and plan its answer. A done sampled with the first cycle of the request is ignored.
     if (req && !phy_prev[L]) begin
+      first = 1;
+      if (adp_phy_done[L]) begin
+        first_dones_seen[L]++;
+        note($sformatf("link %0d: done pulse in the first cycle of a request of kind %0d", L, adp_phy_kind[L]));
+      end
       phy_kind_seen[L] = adp_phy_kind[L];
       phy_half_seen[L] = adp_phy_half[L];
       if (phy_expect_kind[L] == 0)
@@ -1084,38 +1201,45 @@ module d2d_llr_tb;
       phy_busy[L] = 0;
     end
     // Apply an answer
-    if (adp_phy_done[L] && phy_busy[L] && req) begin
-      phy_busy[L] = 0;
+    if (adp_phy_done[L] && phy_busy[L] && req && !first) begin
       phy_wait_fall[L] = 1;
-      far_count[L] = 0;
-      if (far_init_held[L] && phy_kind_seen[L] != 2'd1) begin
-        if (adp_phy_ok[L]) m.irq_may[1] = 1;
-        far_init_release(L);
-      end else if (adp_phy_ok[L]) begin
-        if (phy_kind_seen[L] == 2'd1) begin
-          m.init_done(cycle);
-          far_history[L].delete();
-          far_made[L] = 0;
-        end else begin
-          m.retrain_done(cycle);
-          if (late_ack_delay[L] >= 0) begin
-            late_ack_cycle[L] = cycle + longint'(late_ack_delay[L]);
-            late_ack_delay[L] = -1;
-          end
-        end
-      end else begin
-        if (phy_kind_seen[L] == 2'd1) begin
-          m.init_failed(cycle);
-          init_failures[L]++;
-        end
-        else link_down(L);
-      end
+      phy_answer(L, adp_phy_ok[L]);
     end
     if (phy_expect_kind[L] != 0 && cycle > phy_expect_until[L]) begin
       fail($sformatf("link %0d: expected PHY request of kind %0d did not come", L, phy_expect_kind[L]));
       phy_expect_kind[L] = 0;
     end
     phy_prev[L] = req;
+  endfunction
+
+  // Apply the answer to the pending request
+  function automatic void phy_answer(int L, bit ok);
+    llr_ref_model m = model[L];
+    phy_busy[L] = 0;
+    far_count[L] = 0;
+    if (far_init_held[L] && phy_kind_seen[L] != 2'd1) begin
+      if (ok) m.irq_may[1] = 1;
+      far_init_release(L);
+    end else if (ok) begin
+      if (phy_kind_seen[L] == 2'd1) begin
+        m.init_done(cycle);
+        far_history[L].delete();
+        far_made[L] = 0;
+        rx_open[L] = 0;
+      end else begin
+        m.retrain_done(cycle);
+        if (late_ack_delay[L] >= 0) begin
+          late_ack_cycle[L] = cycle + longint'(late_ack_delay[L]);
+          late_ack_delay[L] = -1;
+        end
+      end
+    end else begin
+      if (phy_kind_seen[L] == 2'd1) begin
+        m.init_failed(cycle);
+        init_failures[L]++;
+      end
+      else link_down(L);
+    end
   endfunction
 
   // Drive planning
@@ -1483,8 +1607,9 @@ module d2d_llr_tb;
         next_far_data[L] = junk[511:0];
         next_far_seq[L] = 8'(m.rx_expected);
       end else begin
-        if (!far_busy[L] && up && !far_quiet && cycle > m.up_cycle + 2 && (far_sending[L] || far_flit_due(L))) far_next_flit(L);
-        next_far_valid[L] = far_busy[L] && !far_quiet && !chance(far_gap_pct[L]) && (up || far_reset_offer[L] || finishing);
+        if (!far_busy[L] && (up || far_follow[L]) && !far_quiet && cycle > m.up_cycle + 2 && (far_sending[L] || far_flit_due(L)))
+          far_next_flit(L);
+        next_far_valid[L] = far_busy[L] && !far_quiet && !chance(far_gap_pct[L]) && (up || far_reset_offer[L] || finishing || far_follow[L]);
         next_far_first[L] = far_send_beat[L] == 0;
         next_far_data[L] = far_send_flit[L][512*far_send_beat[L] +: 512];
         next_far_seq[L] = far_send_seq[L];
@@ -1513,6 +1638,14 @@ module d2d_llr_tb;
       adp_err_lanes[L] = next_error_lanes[L];
       adp_phy_done[L] = next_done[L];
       adp_phy_ok[L] = next_ok[L];
+
+      // Answer a request in the cycle after the edge that raised it
+      if (phy_first_armed[L] && rst_n && rst_low_edges == 0 && adp_phy_req[L] === 1'b1 && !phy_prev[L]) begin
+        adp_phy_done[L] = 1;
+        adp_phy_ok[L] = 1;
+        phy_first_armed[L] = 0;
+        first_done_edge[L] = cycle;
+      end
     end
   endfunction
 
@@ -2102,6 +2235,115 @@ module d2d_llr_tb;
     note($sformatf("link %0d: error reported with %0d beats of flit %0d received", L, beats, far_send_seq[L]));
   endtask
 
+  // Lose the link one cycle after beat 0 of a flit, then finish the flit after a gap on consecutive cycles, with the
+  // next flit offered at once if asked, and revive the link
+  task automatic rx_down_finish_body(int L, int gap, bit follow);
+    logic [67:0] lanes = '0;
+    int waited = 0;
+    int samples = rx_tail_samples[L];
+    int offers = rx_tail_offers[L];
+    string next_offer = ", next flit offered";
+    for (int i = 0; i < 5; i++) lanes[RX_LOSS_LANES[i]] = 1'b1;
+    far_pause[L] = 1;
+    rx_cut_body(L, 1, lanes);
+    if (model[L].state != ST_DOWN) begin
+      fail($sformatf("link %0d: state %0d after failures in both halves", L, model[L].state));
+      far_pause[L] = 0;
+      return;
+    end
+    wait_cycles(gap);
+
+    // Release beats 1 to 3
+    rx_tail_seq[L] = far_send_seq[L];
+    rx_tail_edge[L] = -1;
+    rx_tail_edges[L] = '{-1, -1, -1, -1};
+    far_gap_pct[L] = 0;
+    far_follow[L] = follow;
+    rx_tail_armed[L] = 1;
+    far_pause[L] = 0;
+    while (rx_tail_armed[L] && rx_tail_edge[L] < 0 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (rx_tail_edge[L] < 0) fail($sformatf("check not exercised: link %0d: held flit %0d not finished on the down link", L, rx_tail_seq[L]));
+    else if (rx_tail_edges[L][2] != rx_tail_edges[L][1] + 1 || rx_tail_edges[L][3] != rx_tail_edges[L][2] + 1)
+      fail($sformatf("check not exercised: link %0d: beats 1 to 3 taken at edges %0d, %0d and %0d", L,
+                     rx_tail_edges[L][1], rx_tail_edges[L][2], rx_tail_edges[L][3]));
+
+    // Watch the pins for 40 cycles while the link stays down
+    wait_cycles(40);
+    if (rx_tail_armed[L]) begin
+      require(rx_tail_samples[L] - samples >= 30, "adp_rx_ready after a flit finished on a down link");
+      if (follow) require(rx_tail_offers[L] - offers >= 30, "next flit offered on a down link");
+    end
+    rx_tail_armed[L] = 0;
+    far_follow[L] = 0;
+    far_gap_pct[L] = 10;
+    for (waited = 0; waited < 300 && !watch_seen[L]; waited++) @(posedge clk);
+    if (!watch_seen[L]) fail($sformatf("link %0d: flit %0d finished on the down link never reached the mesh stop", L, rx_tail_seq[L]));
+    note($sformatf("link %0d: flit %0d finished %0d cycles after the loss%s", L, rx_tail_seq[L], gap, follow ? next_offer : ""));
+    revive_body(L, PHY_OK, 10);
+    wait_state_body(L, ST_UP, 400, "revival after a flit finished on a down link");
+  endtask
+
+  // Answer the next PHY request in its first cycle, then let a later answer or the time-out end it
+  task automatic phy_first_body(int L, int kind, int mode, int delay, logic [67:0] lanes);
+    logic [31:0] v;
+    int prior = first_dones_seen[L];
+    int held = first_done_held[L];
+    int taken = first_dones_taken[L];
+    int waited = 0;
+    int pending_state = kind == 1 ? ST_INIT : kind == 2 ? ST_REPAIR : ST_DEGRADE;
+    string kind_names[4] = '{"", "initialization", "repair", "degrade"};
+    string mode_names[3] = '{"a failed", "a successful", "no"};
+    if (kind == 1) begin
+      // Take an up link down first, with failed lanes in both halves
+      if (model[L].state == ST_UP) begin
+        inject_error_body(L, random_lanes(3, 0, 31) | random_lanes(3, 36, 67), int'(rnd(4)));
+        note($sformatf("link %0d lost for a revival", L));
+        wait_cycles(20);
+      end
+      phy_first_armed[L] = 1;
+      revive_body(L, mode, delay);
+    end else begin
+      phy_first_armed[L] = 1;
+      phy_plan[L].push_back('{mode, delay});
+      inject_error_body(L, lanes, int'(rnd(4)));
+    end
+    while (first_dones_seen[L] == prior && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (first_dones_seen[L] == prior) begin
+      fail($sformatf("check not exercised: link %0d: no done pulse in the first cycle of the %s request", L, kind_names[kind]));
+      phy_first_armed[L] = 0;
+      return;
+    end
+
+    // Read STATE while the request waits
+    wait_cycles(4);
+    reg_read(A_STATE + 12'(256 * L), v);
+    if (!phy_busy[L] && first_dones_taken[L] == taken)
+      fail($sformatf("check not exercised: link %0d: %s request over before STATE was read", L, kind_names[kind]));
+    else if (v[2:0] != 3'(pending_state))
+      fail($sformatf("link %0d: STATE code %0d while the %s request waits, expected %0d", L, v[2:0], kind_names[kind], pending_state));
+
+    // Wait for the answer or the time-out and check the outcome
+    waited = 0;
+    while ((phy_busy[L] || phy_wait_fall[L]) && waited < delay + int'(reg_timeout) + 20) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (phy_busy[L]) fail($sformatf("link %0d: %s request still pending", L, kind_names[kind]));
+    if (first_dones_taken[L] == taken)
+      require(first_done_held[L] - held >= (mode == PHY_SILENT ? int'(reg_timeout) : delay) - 8,
+              "PHY request held after a done pulse in its first cycle");
+    if (mode == PHY_OK) wait_state_body(L, ST_UP, 40, $sformatf("%s answered after a done pulse in its first cycle", kind_names[kind]));
+    else if (model[L].state != ST_DOWN) fail($sformatf("link %0d: state %0d after the %s request had %s answer", L, model[L].state, kind_names[kind], mode_names[mode]));
+    note($sformatf("link %0d: %s request seen high at %0d edges after a done pulse in its first cycle, then %s answer, state %0d",
+                   L, kind_names[kind], first_done_held[L] - held, mode_names[mode], model[L].state));
+  endtask
+
   // Signal a far end initialization, with an error report in the same cycle if asked
   task automatic far_init_body(int L, bit with_error);
     string with_report = " with an error report";
@@ -2226,6 +2468,8 @@ module d2d_llr_tb;
   localparam int OP_DRAINING    = 17;
   localparam int OP_BURST       = 18;
   localparam int OP_PROTOCOL    = 19;
+  localparam int OP_RX_DOWN     = 20;
+  localparam int OP_PHY_FIRST   = 21;
   localparam int MAIN_RUNNER    = 2;
 
   typedef struct {
@@ -2263,6 +2507,8 @@ module d2d_llr_tb;
         OP_RX_CUT:      rx_cut_body(L, o.a, o.lanes);
         OP_FAR_INIT:    far_init_body(L, o.a != 0);
         OP_BURST:       burst_body(L, o.a, o.b);
+        OP_RX_DOWN:     rx_down_finish_body(L, o.a, o.b != 0);
+        OP_PHY_FIRST:   phy_first_body(L, o.a, o.b, o.c, o.lanes);
         default:        fail($sformatf("unknown link operation %0d", o.op));
       endcase
       op_served[L]++;
@@ -2364,6 +2610,14 @@ module d2d_llr_tb;
     post(MAIN_RUNNER, OP_PROTOCOL, L, 0, 0, 0, 0, 0, '0, what);
   endtask
 
+  task automatic rx_down_finish(int L, int gap, bit follow);
+    post(L, OP_RX_DOWN, L, gap, int'(follow));
+  endtask
+
+  task automatic phy_first(int L, int kind, int mode, int delay, logic [67:0] lanes = '0);
+    post(L, OP_PHY_FIRST, L, kind, mode, delay, 0, 0, lanes);
+  endtask
+
   // Write DRAIN, which acts at once. The model allows either length while the write crosses to the core.
   task automatic set_drain(logic [31:0] word);
     int value = int'(word[15:0]);
@@ -2460,6 +2714,15 @@ module d2d_llr_tb;
       protocol_triples[L] = 0;
       stale_forwarded[L] = 0;
       far_done[L] = 0;
+      rx_down_judged[L] = 0;
+      rx_down_finishing[L] = 0;
+      far_follow[L] = 0;
+      rx_tail_samples[L] = 0;
+      rx_tail_offers[L] = 0;
+      phy_first_armed[L] = 0;
+      first_dones_seen[L] = 0;
+      first_done_held[L] = 0;
+      first_dones_taken[L] = 0;
     end
     note($sformatf("part %0d: %s", part_count, what));
   endfunction
@@ -3524,6 +3787,108 @@ module d2d_llr_tb;
     check_all_regs();
   endtask
 
+  // Finish a held flit on a lost link, with the next flit offered at once
+  task automatic test_rx_down_finish();
+    power_on();
+    for (int L = 0; L < 2; L++) begin
+      far_request_pct[L] = 0;
+      far_hold[L] = 1;
+    end
+    wait_cycles(150);
+
+    // Vary the gap from 20 to 70 cycles, and once on each link offer nothing after the flit
+    for (int round = 0; round < 6; round++) begin
+      fork
+        rx_down_finish(0, 20 + 10 * round, round != 2);
+        rx_down_finish(1, 70 - 10 * round, round != 3);
+      join
+      wait_cycles(range(40, 80));
+    end
+    traffic_on(0);
+    traffic_on(1);
+    wait_cycles(300);
+    quiesce();
+    check_all_regs();
+    for (int L = 0; L < 2; L++) begin
+      note($sformatf("link %0d: adp_rx_ready judged at %0d edges of a link not up, high at %0d of them for a started flit",
+                     L, rx_down_judged[L], rx_down_finishing[L]));
+      require(rx_tail_samples[L] >= 180 && rx_tail_offers[L] >= 150, "flits finished on a down link");
+      require(rx_down_finishing[L] >= 12, "adp_rx_ready for a started flit on a down link");
+    end
+  endtask
+
+  // Answer the first initialization after a core reset in its first cycle, which the unit must ignore
+  task automatic test_phy_done_init();
+    for (int L = 0; L < 2; L++) begin
+      reset_plan[L].push_back('{PHY_OK, 200});
+      phy_first_armed[L] = 1;
+    end
+    fork
+      power_on();
+      begin
+        logic [31:0] v;
+        bit error;
+        for (int waited = 0; waited < 200 && (first_dones_seen[0] == 0 || first_dones_seen[1] == 0); waited++) @(posedge clk);
+
+        // Wait out the accesses that may still be refused after the reset
+        wait_cycles(50);
+        for (int L = 0; L < 2; L++) begin
+          apb_try(0, A_STATE + 12'(256 * L), '0, v, error);
+          if (error || (!phy_busy[L] && first_dones_taken[L] == 0))
+            fail($sformatf("check not exercised: link %0d: STATE not read during the first initialization", L));
+          else if (v[2:0] != 3'(ST_INIT))
+            fail($sformatf("link %0d: STATE code %0d while the first initialization waits, expected %0d", L, v[2:0], ST_INIT));
+        end
+      end
+    join
+    for (int L = 0; L < 2; L++) begin
+      require(first_dones_seen[L] == 1, "done pulse in the first cycle of the first initialization");
+      if (first_dones_taken[L] == 0) require(first_done_held[L] >= 190, "first initialization held after a done pulse in its first cycle");
+      note($sformatf("link %0d: first initialization seen high at %0d edges after a done pulse in its first cycle", L, first_done_held[L]));
+    end
+    wait_cycles(300);
+    quiesce();
+    check_all_regs();
+  endtask
+
+  // Answer retrains and revivals in their first cycle, then let the PHY answer well, badly or never
+  task automatic test_phy_done_retrain();
+    power_on();
+    reg_write(A_TIMEOUT, 32'd300);
+    reg_timeout = 300;
+    wait_cycles(100);
+    fork
+      begin
+        phy_first(0, 2, PHY_OK, 200, random_lanes(1, 0, 67));
+        phy_first(0, 3, PHY_OK, 200, random_lanes(6, 36, 67));
+        phy_first(0, 1, PHY_OK, 200);
+        phy_first(0, 2, PHY_FAIL, 200, random_lanes(2, 0, 67));
+        phy_first(0, 1, PHY_FAIL, 200);
+        phy_first(0, 1, PHY_OK, 200);
+        phy_first(0, 3, PHY_SILENT, 0, random_lanes(5, 0, 31));
+        phy_first(0, 1, PHY_OK, 200);
+      end
+      begin
+        phy_first(1, 3, PHY_OK, 200, random_lanes(5, 0, 31));
+        phy_first(1, 2, PHY_OK, 200, random_lanes(3, 0, 67));
+        phy_first(1, 2, PHY_SILENT, 0, random_lanes(1, 0, 67));
+        phy_first(1, 1, PHY_FAIL, 200);
+        phy_first(1, 1, PHY_OK, 200);
+        phy_first(1, 3, PHY_FAIL, 200, random_lanes(7, 36, 67));
+        phy_first(1, 1, PHY_OK, 200);
+        phy_first(1, 1, PHY_OK, 200);
+      end
+    join
+    reg_write(A_TIMEOUT, 32'd4096);
+    reg_timeout = 4096;
+    traffic_on(0);
+    traffic_on(1);
+    wait_cycles(400);
+    quiesce();
+    check_all_regs();
+    for (int L = 0; L < 2; L++) require(first_dones_seen[L] == 8 && timeouts[L] == 1, "done pulses in the first cycle of every kind of request");
+  endtask
+
   // Answer initializations that the far end asks for, in every link state
   task automatic test_far_init();
     int ids[$];
@@ -3704,7 +4069,14 @@ module d2d_llr_tb;
         start_part("acknowledges while the replay after a retrain starts");
         test_replay_late_ack();
       end
-      "repair":     test_repair();
+      "repair": begin
+        start_part("retrains around failed lanes");
+        test_repair();
+        start_part("done pulses in the first cycle of the first initialization");
+        test_phy_done_init();
+        start_part("done pulses in the first cycle of retrains and revivals");
+        test_phy_done_retrain();
+      end
       "poison":     test_poison();
       "core_reset": test_core_reset();
       "apb_reset":  test_apb_reset();
@@ -3727,6 +4099,8 @@ module d2d_llr_tb;
         test_rx_partial_loss();
         start_part("flits that break the framing");
         test_rx_framing();
+        start_part("held flits finished on a lost link");
+        test_rx_down_finish();
       end
       "far_init":   test_far_init();
 
@@ -3738,6 +4112,10 @@ module d2d_llr_tb;
       "rx_partial_loss":  test_rx_partial_loss();
       "rx_framing":       test_rx_framing();
       "protocol_count":   test_protocol_count();
+      "retrains":         test_repair();
+      "rx_down_finish":   test_rx_down_finish();
+      "phy_done_init":    test_phy_done_init();
+      "phy_done_retrain": test_phy_done_retrain();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -339,12 +339,24 @@ class llr_ref_model;
   endfunction
 
   // Fail an initialization. The link was never up, so the down event is optional.
+  // A request taken during the initialization holds an entry that the table walk advances.
   function void init_failed(longint cycle);
     state = ST_DOWN;
     down_cycle = cycle;
     irq_may[0] = 1;
     if (!init_succeeded) credits_granted = 1;
+    forget_pending_generations();
     mark_pending_dropped();
+  endfunction
+
+  // Forget the generation of free entries when a request in the transmit path may hold one the far die never saw
+  function void forget_pending_generations();
+    foreach (pending[i]) begin
+      if (pending[i].request) begin
+        for (int e = 0; e < OT_ENTRIES; e++) if (entry_request[e] < 0) entry_gen[e] = -1;
+        break;
+      end
+    end
   endfunction
 
   // Drain after the first successful initialization
@@ -428,13 +440,7 @@ class llr_ref_model;
       credits_granted = 1;
     end
 
-    // Forget the generation of free entries when a request in the transmit path may hold one the far die never saw
-    foreach (pending[i]) begin
-      if (pending[i].request) begin
-        for (int e = 0; e < OT_ENTRIES; e++) if (entry_request[e] < 0) entry_gen[e] = -1;
-        break;
-      end
-    end
+    forget_pending_generations();
     mark_pending_dropped();
     for (int e = 0; e < OT_ENTRIES; e++) begin
       if (entry_request[e] >= 0) begin
