@@ -86,6 +86,43 @@ proc signal_iterm {inst direction} {
     return NULL
 }
 
+# Nets from the given ports through buffers and inverters to the first other cell, by name
+proc port_chain_nets {bterms} {
+    set nets {}
+    set todo [lmap bterm $bterms { $bterm getNet }]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![one_input_cell $inst]} continue
+            foreach direction {INPUT OUTPUT} {
+                set other [signal_iterm $inst $direction]
+                if {$other ne "NULL" && [$other getNet] ne "NULL"} {
+                    lappend todo [$other getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Least room in percent under the slew limit on the pins of the given nets
+# Every pin on these nets is a standard cell's, and all of them share the limit of the design's worst slew check.
+proc slew_room {nets} {
+    set limit [sta::max_slew_check_limit]
+    set least 100.0
+    dict for {name net} $nets {
+        foreach iterm [$net getITerms] {
+            set slew [get_property [get_pins [$iterm getName /]] slew_max]
+            set least [expr {min($least, 100.0 * (1.0 - $slew / $limit))}]
+        }
+    }
+    return $least
+}
+
 # Signal nets of the given ports and cells, by name
 proc signal_nets {bterms insts} {
     set nets {}

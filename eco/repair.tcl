@@ -21,6 +21,7 @@ foreach {layer adjustment} $layer_adjustments {
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set moved_pins [get_ports $moved_ports]
+set moved_bterms [lmap bterm [$block getBTerms] { expr {[string match $moved_ports [$bterm getName]] ? $bterm : [continue]} }]
 
 # Time the layout with the moved pins on extracted wires
 extract_parasitics -ext_model_file $extraction_rules -for_timing
@@ -31,7 +32,7 @@ puts [join $before \n]
 # Find what misses on the extracted wires: setup under the margin, hold under zero, any slew, load or fanout
 # violation, and a slew or load within the room that sign-off's extraction needs
 proc find_misses {} {
-    global eco_setup_margin eco_limit_room
+    global eco_setup_margin eco_limit_room eco_bus_room moved_bterms
     set misses {}
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
@@ -52,6 +53,11 @@ proc find_misses {} {
         $limits $slew_room $load_room]
     if {$limits || $slew_room < $eco_limit_room || $load_room < $eco_limit_room} {
         dict set misses limits 1
+    }
+    set bus_room [slew_room [port_chain_nets $moved_bterms]]
+    puts [format "Least room under the slew limit between the moved pins and their registers %.1f %%" $bus_room]
+    if {$bus_room < $eco_bus_room} {
+        dict set misses bus 1
     }
     return $misses
 }
@@ -98,6 +104,22 @@ global_route -start_incremental
 if {[dict exists $misses limits]} {
     repair_design -slew_margin $eco_slew_margin
 }
+
+# Repair the moved bus again with its own room, every other signal net held for the while
+if {[dict exists $misses bus]} {
+    set bus_nets [port_chain_nets $moved_bterms]
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $bus_nets [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_design -slew_margin $eco_bus_room
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
 if {[dict exists $misses setup]} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_remap -skip_gate_cloning \
         -skip_buffer_removal -skip_cell_moves -skip_last_gasp -skip_placing_again
@@ -137,8 +159,7 @@ if {[llength [dict get $changed moved]]} {
 }
 
 # Stop if the repair added a cell away from the nets of the moved pins and their boundary cells
-set moved_bterms [lmap bterm [$block getBTerms] { expr {[string match $moved_ports [$bterm getName]] ? $bterm : [continue]} }]
-set eco_nets [signal_nets $moved_bterms [boundary_cells $moved_bterms]]
+set eco_nets [dict merge [signal_nets $moved_bterms [boundary_cells $moved_bterms]] [port_chain_nets $moved_bterms]]
 set stray {}
 foreach name [dict get $changed added] {
     set inst [$block findInst $name]

@@ -25,6 +25,10 @@ set eco_slew_margin 5
 # Sign-off's extraction read the lengthened wires up to 2.3% over the router's.
 set eco_limit_room 2.5
 
+# Room in percent of the slew limit that the nets between the moved pins and their registers must keep
+# The moved bus runs as parallel wires, on which sign-off's extraction read slews up to 14% over the router's.
+set eco_bus_room 15
+
 # Clock ports, from which the frozen clock network is traced
 set clock_ports {clk apb_pclk}
 
