@@ -22,7 +22,7 @@ Adapter
 The adapter keeps CRC and sequence numbers. Its obligations are these:
 
 * It numbers every transmitted flit, new or replayed, with ``adpL_tx_seq``, and never with a count of its own, because after a retrain the unit chooses where the replay starts.
-* It discards the transfer taken at the edge after the unit samples its retry or error report, because the cut takes effect from that transfer. When a transfer with ``adpL_tx_first`` arrives before the last transfer of the flit in progress, it discards the partial flit and gives it no sequence number. The unit cuts a flit this way on a retry or a retrain, and ``adpL_tx_valid`` may fall without a transfer in the cycle after a retry.
+* It discards the transfer taken at the edge after the unit samples its error report or a retry, because the cut takes effect from that transfer, except after a retry that names the next number to be assigned, which cuts nothing. When a transfer with ``adpL_tx_first`` arrives before the last transfer of the flit in progress, it discards the partial flit and gives it no sequence number. The unit cuts a flit this way on a retry or a retrain, and ``adpL_tx_valid`` may fall without a transfer in the cycle after a retry.
 * It applies the lane map of the Interface specification, section Lane map and width, on both sides of the link, and undoes it on receive so that ``adpL_rx_data`` arrives in logical lane order. Link initialization negotiates width and lane numbering (*Chiplet die-to-die interface: how to check compatibility by layer*, in Korean, section on the layers that each standard defines), but that document gives no lane map, so this unit defines one.
 * It answers every request on ``adpL_phy_req`` with exactly one ``adpL_phy_done`` pulse, qualified by ``adpL_phy_ok``. A request that gets no answer within ``RETRAIN_TIMEOUT`` cycles takes the link down.
 * It delivers on ``adpL_rx_`` only whole flits whose CRC passed, with ``adpL_rx_first`` on beat 0 and the same ``adpL_rx_seq`` on all four beats. Once it has delivered beat 0, it delivers the other three, also across a retrain or a link loss, because it may already have acknowledged the flit.
@@ -125,8 +125,12 @@ Each budget below is the part of the cycle that the neighbour may use outside th
      - ``clk``
      - 400
      - 400
-   * - ``irq``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``irq``, ``test_mode``, ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
+     - 356
+     - 356
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``apb_pclk``
      - 356
      - 356
    * - APB inputs and outputs

@@ -16,7 +16,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 888.889 ps (1.125 GHz). Every port except ``apb_*`` is sampled and driven on its rising edge.
+     - Core clock, 888.889 ps (1.125 GHz). Every port except ``apb_*``, ``scan_in[15]`` and ``scan_out[15]``, which are on ``apb_pclk``, is sampled and driven on its rising edge.
    * - ``rst_n``
      - in
      - Core reset, active low, asynchronous to ``clk`` at both edges.
@@ -44,7 +44,7 @@ An APB reset clears the APB front end and returns its handshake with the core to
 Streams
 -------
 
-Every stream port is a valid/ready interface. A beat is transferred at a rising edge of ``clk`` at which both ``valid`` and ``ready`` are high. The unit never makes its own ``valid`` outputs depend on ``ready`` in the same cycle, and its ``ready`` outputs do not depend on the corresponding ``valid`` input in the same cycle. A sender that raises ``valid`` must hold it, with its data, until the beat is transferred. The one exception is ``adpL_tx_``, described under `Replay`_.
+Every stream port is a valid/ready interface. A beat is transferred at a rising edge of ``clk`` at which both ``valid`` and ``ready`` are high. The unit never makes its own ``valid`` outputs depend on ``ready`` in the same cycle, and its ``ready`` outputs do not depend on the corresponding ``valid`` input in the same cycle. A sender that raises ``valid`` must hold it, with its data, until the beat is transferred. The exceptions are ``adpL_tx_``, described under `Replay`_, and ``adpL_rx_`` at an initialization, when the adapter drops every beat that it has not delivered.
 
 A flit is 256 bytes and moves as four 512-bit beats, beat 0 first, in consecutive transfers of the same stream. Beats of two flits never interleave on one stream. Idle cycles between the beats of a flit are allowed on every stream.
 
@@ -237,7 +237,7 @@ These inputs have no ready. Each ``valid`` is a one-cycle event and is always ta
      - 1
      - The far end has asked to initialize the link. A one-cycle event.
 
-``adpL_phy_done`` is registered at the pin, so ``adpL_phy_req`` falls at the second rising edge of ``clk`` after the one that samples ``adpL_phy_done`` high. The PHY must take the request as answered from its done pulse onward. A done pulse while no request is pending, or in the first cycle of a request, is ignored.
+``adpL_phy_done`` is registered at the pin, so ``adpL_phy_req`` falls at the rising edge of ``clk`` that follows the one that samples ``adpL_phy_done`` high. The PHY must take the request as answered from its done pulse onward. A done pulse while no request is pending, or in the first cycle of a request, is ignored.
 
 Registers, interrupt and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,14 +344,14 @@ Flit handling on transmit
      - Sent unchanged
      - Accepted and dropped
 
-The middle column holds from a core reset until the drain after the first successful initialization has ended (see `Link bring-up`_), whenever the link is not down. While a link is retraining or initializing, flits from the mesh stop wait in the transmit path and ``meshL_tx_ready`` falls once it is full.
+The middle column holds from a core reset until the drain after the first successful initialization has ended (see `Link bring-up`_), whenever the link is not down. While a link is retraining or initializing, flits from the mesh stop wait in the transmit path and ``meshL_tx_ready`` falls once it is full. The link state decides a flit's handling when the flit leaves the transmit path's queue, which can be long after ``meshL_tx_`` took it while the link retrains or the adapter stalls.
 
 The mesh stop sends a request only while it holds a request credit. A request sent without a credit is a protocol error of the mesh stop, and the unit's behaviour is then undefined.
 
 Flit handling on receive
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A completion from the far die is forwarded to the mesh stop only if the link is not draining, its entry number is below ``OT_ENTRIES``, the entry is in use, and the generation matches. The unit then replaces header bits 31:4 (``tag`` and ``requester``) with those of the original request, keeps every other bit as received, frees the entry and returns one credit. Any other completion is dropped and counted in ``STALE_COUNT``. Requests, other and reserved flits from the far die are forwarded unchanged.
+A completion from the far die is forwarded to the mesh stop only if the link is not draining, its entry number is below ``OT_ENTRIES``, the entry is in use, and the generation matches. The unit then replaces header bits 31:4 (``tag`` and ``requester``) with those of the original request, keeps every other bit as received, frees the entry, keeping its generation, and returns one credit. Any other completion is dropped and counted in ``STALE_COUNT``. Requests, other and reserved flits from the far die are forwarded unchanged.
 
 Request credits
 ---------------
@@ -361,7 +361,7 @@ After a core reset the mesh stop holds no credits for either link, and it must c
 Sequence numbers and acknowledges
 ---------------------------------
 
-Both ends number flits from 0, modulo 256. A transmitted flit takes the next number when its beat 0 is selected for the first time. Three pointers are kept for each link: the oldest unacknowledged flit, the next flit to send, and the current flit in progress.
+Both ends number flits from 0, modulo 256. A transmitted flit takes the next number when its beat 0 is selected for the first time. Three pointers are kept for each link: the oldest unacknowledged flit, the next flit to send, and the flit in progress, which is the newest flit that has taken a number, also during a replay.
 
 An acknowledge with number s is valid when s names a flit whose four beats have all been sent and that is not yet acknowledged. It frees every flit up to and including s. An acknowledge with any other number is ignored and counted in ``PROTOCOL_COUNT``. While the link is down no flit is unacknowledged, so every acknowledge is counted there.
 
@@ -370,7 +370,7 @@ New flits stall while 64 flits are unacknowledged. The retry buffer holds 64 fli
 Replay
 ~~~~~~
 
-A retry with number s is valid when s lies between the oldest unacknowledged flit and the flit in progress, both included. It acknowledges every flit before s, and the unit then replays from flit s onward, in order. A retry with s equal to the next number to be assigned acts as an acknowledge of everything sent, nothing is replayed, and it still counts in ``RETRY_COUNT``. A retry with any other number is ignored and counted in ``PROTOCOL_COUNT``. A retry while the link is not up is ignored and not counted. When an acknowledge and a retry arrive in one cycle, the acknowledge is applied first.
+A retry with number s is valid when s lies between the oldest unacknowledged flit and the flit in progress, both included. It acknowledges every flit before s, and the unit then replays from flit s onward, in order. A retry with s equal to the next number to be assigned acts as an acknowledge of everything sent, nothing is replayed, a replay in progress runs on to its end, and the retry still counts in ``RETRY_COUNT``. A retry with any other number is ignored and counted in ``PROTOCOL_COUNT``. A retry while the link is not up is ignored and not counted. When an acknowledge and a retry arrive in one cycle, the acknowledge is applied first.
 
 A retry cuts the flit in progress. The unit samples the retry at a clock edge, and the transfer offered before that edge can still be taken at the next one. The adapter must discard that transfer, whatever it holds, because the cut takes effect from it. Later transfers of the cut flit are withdrawn, so ``adpL_tx_valid`` can fall without a transfer. The same holds for an error report, which cuts the flit in progress in the same way. A retry that replays nothing (see below) cuts nothing. The first replayed transfer carries ``adpL_tx_first``. When the replay reaches the cut flit, the flit is sent whole from its beat 0. Every transfer read from the retry buffer carries ``adpL_tx_replay``. The adapter discards a partial flit when a transfer with ``adpL_tx_first`` arrives before the flit's last transfer, and gives that partial flit no sequence number.
 
@@ -388,7 +388,7 @@ Lane map and width
 
 The reference document *Chiplet die-to-die interface: how to check compatibility by layer* (section on the layers that each standard defines) states that link initialization negotiates width and lane numbering, and *Chiplet Interconnects: UCIe vs BoW vs AIB Compared* (section Side by side) gives the advanced module as 64 lanes. Neither gives a lane map, so this unit defines its own, and the adapter must apply the same map on its side.
 
-Logical lane i (0 to 63) carries bits 8i+7:8i of a beat. There are 68 physical lanes. The failed-lane map is the one last reported on ``adpL_err_lanes``, and is all zeros after initialization.
+Logical lane i (0 to 63) carries bits 8i+7:8i of a beat. There are 68 physical lanes. The failed-lane map is the one last reported on ``adpL_err_lanes`` while ``UP``, and is cleared when an initialization starts.
 
 Full width (repair)
    With four or fewer failed lanes, every physical lane p that has not failed carries logical lane p - k, where k is the number of failed lanes below p, if p - k is at most 63. Failed lanes and lanes beyond logical lane 63 carry zeros. Each beat takes one transfer.
@@ -439,7 +439,7 @@ Retrain
 
 An error report while the link is ``UP`` starts a retrain. The transmit side stops at once and cuts the flit in progress, as for a retry. The unit decides from the failed-lane map as given under `Lane map and width`_, and raises ``adpL_phy_req`` with kind 2 (repair) or 3 (degrade) and the half. The decision takes up to three cycles, during which ``STATE`` reads ``REPAIR``. If both halves hold a failed lane it does not ask the PHY, and the link goes down.
 
-When the PHY answers with ``adpL_phy_ok`` high, the new map is loaded, the link returns to ``UP``, and transmission restarts with a replay from the oldest unacknowledged flit at the new width. Acknowledges that were in flight when the link stopped may be lost, so the adapter of each end must send a retry naming its next expected flit once the retrain has finished. Without it, a sender whose window is full waits for acknowledges of flits that the far end has already received and drops as duplicates. If the PHY answers with ``adpL_phy_ok`` low, or does not answer within ``RETRAIN_TIMEOUT`` cycles, the link goes down. An error report in any state but ``UP`` is counted and otherwise ignored.
+When the PHY answers with ``adpL_phy_ok`` high, the new map is loaded, the link returns to ``UP``, and transmission restarts with a replay from the oldest unacknowledged flit at the new width. Acknowledges that were in flight when the link stopped may be lost, so the adapter of each end must send a retry naming its next expected flit once the retrain has finished. Without it, a sender whose window is full waits for acknowledges of flits that the far end has already received and drops as duplicates. The link is ``UP`` again from the fifth rising edge after the one that samples ``adpL_phy_done``, and a retry sampled before that edge is ignored, so the adapter sends its retry after that edge. If the PHY answers with ``adpL_phy_ok`` low, or does not answer within ``RETRAIN_TIMEOUT`` cycles, the link goes down. It is ``DOWN`` from the edge at which ``adpL_phy_req`` falls after a failed or missing answer, and from the third edge after the one that samples ``adpL_err_valid`` when both halves hold a failed lane. After a far-end request it is ``DOWN`` from the edge after the one that samples ``adpL_phy_far_init`` while ``UP``, or from the fifth edge after the one that samples ``adpL_phy_done`` with ``adpL_phy_ok`` high when the request came during a retrain. Acknowledges sampled after the edge from which the link is ``DOWN`` count as on a down link. A retry sampled together with ``adpL_phy_far_init`` while ``UP`` is still taken, and later ones are ignored. An error report in any state but ``UP`` is counted and its code recorded in ``ERROR_CODE``, and it is otherwise ignored.
 
 Link loss
 ~~~~~~~~~
@@ -455,9 +455,9 @@ Link bring-up
 
 A link comes up only through initialization. After a core reset the unit initializes every link whose ``CTRL.enable`` is set. A down link is revived when software writes 1 to ``CTRL.revive``, which is taken only while the link is ``DOWN`` and its table walk has finished.
 
-To initialize, the unit raises ``adpL_phy_req`` with kind 1 and enters ``INIT``. On success, both ends restart their sequence numbers at 0, the retry buffer is empty, a partly received flit is discarded, the receive side expects 0, the failed-lane map is cleared, the link is at full width, and the link enters ``UP``. On failure or time-out the link returns to ``DOWN``, and software can revive it again.
+To initialize, the unit clears the failed-lane map, raises ``adpL_phy_req`` with kind 1 and enters ``INIT``. On success, both ends restart their sequence numbers at 0, the retry buffer is empty, a partly received flit is discarded, the receive side expects 0, the link is at full width, and the link enters ``UP``. On failure or time-out the link returns to ``DOWN``, and software can revive it again.
 
-When the far end asks for initialization (``adpL_phy_far_init``), the unit answers with an initialization of its own. If the link is ``UP``, it is first taken down as for a lost link (interrupt event 0 and the table walk), and the unit raises ``adpL_phy_req`` with kind 1 once the walk has finished. The transmit side stops as for an error report, and the adapter must discard transfers from the edge after it samples ``adpL_phy_far_init`` up to the initialization. In ``REPAIR`` or ``DEGRADE`` the request is held until the PHY has answered the retrain, and the link is then taken down and initialized in the same way, whatever the answer. In ``DOWN`` the unit initializes once any walk has finished, if ``CTRL.enable`` is set, and in ``INIT`` the request is ignored. The adapter must not complete the far end's initialization before this unit raises its own request with kind 1, so that both ends have emptied their buffers and poisoned their outstanding requests before the sequence numbers restart. It completes an initialization at both ends together, and carries no flit before both are done, because no retry would ever ask again for a flit that an end still initializing had dropped.
+When the far end asks for initialization (``adpL_phy_far_init``), the unit answers with an initialization of its own. If the link is ``UP``, it is first taken down as for a lost link (interrupt event 0 and the table walk), and the unit raises ``adpL_phy_req`` with kind 1 once the walk has finished. A far-end request stops the link one cycle later than an error report, so a transfer on ``adpL_tx_`` or a beat on ``adpL_rx_`` can still be taken at the second edge after the one that samples ``adpL_phy_far_init``. The adapter must discard transfers from the edge after the one that samples ``adpL_phy_far_init`` up to the initialization. In ``REPAIR`` or ``DEGRADE`` the request is held until the PHY has answered the retrain, and the link is then taken down and initialized in the same way, whatever the answer. In ``DOWN`` the unit initializes once any walk has finished, if ``CTRL.enable`` is set, and in ``INIT`` the request is ignored. The adapter must not complete the far end's initialization before this unit raises its own request with kind 1, so that both ends have emptied their buffers and poisoned their outstanding requests before the sequence numbers restart. It completes an initialization at both ends together, and carries no flit before both are done, because no retry would ever ask again for a flit that an end still initializing had dropped.
 
 The far die may still answer requests that a core reset of this unit forgot, and its answers can carry link tags that new requests use again. Therefore the first successful initialization after a core reset is followed by a drain interval of ``DRAIN`` cycles, during which ``STATE.draining`` is set. Every completion from the far die is dropped and counted in ``STALE_COUNT``. The interval runs on through a retrain. Until it has ended, every request from the mesh stop is completed at once with poison, as on a down link, also while the link is initializing. Such requests can arrive only if the first initialization had failed or a link loss had ended an earlier interval, because the credits start when the interval ends, or when a loss ends it early. A write to ``DRAIN`` during the interval takes effect at once. Every completion that the far die sends for a request that it received before an initialization must reach this unit within ``DRAIN`` cycles after the link is up again, replays after a retrain included. With the reset value that is 3.6 us. A link that goes down during the interval ends it, and the interval runs again after the next successful initialization.
 
@@ -488,7 +488,7 @@ Registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0 
      - ``RETRAIN_TIMEOUT``
      - RW
      - 4096
-     - Bits 19:0, cycles that the unit waits for ``adpL_phy_done``.
+     - Bits 19:0. ``adpL_phy_done`` is taken up to this many edges after the one at which ``adpL_phy_req`` rises. Because a pulse in the first cycle of a request is ignored, 0 and 1 time out every request. A new value applies from the next request.
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -498,7 +498,7 @@ Registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0 
      - ``IRQ_MASK``
      - RW
      - 0
-     - ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_MASK``.
+     - Bits 3:0 and 11:8, one for each event bit of ``IRQ_STATUS``. ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_MASK``.
    * - 0x100 + 0x100 L
      - ``CTRL``
      - RW
@@ -508,7 +508,7 @@ Registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0 
      - ``STATE``
      - RO
      - 0
-     - Bits 2:0 state code, bit 3 half width, bit 4 upper half, bit 5 table walk busy, bit 6 ``draining``, bits 15:8 next flit to send, bits 23:16 oldest unacknowledged flit, bits 31:24 next expected receive flit.
+     - Bits 2:0 state code, bit 3 half width and bit 4 upper half as in the last request to the PHY, bit 5 table walk busy, bit 6 ``draining``, bits 15:8 next flit to send, bits 23:16 oldest unacknowledged flit, bits 31:24 next expected receive flit.
    * - 0x108 + 0x100 L
      - ``LANES_LO``
      - RO
@@ -538,7 +538,7 @@ Registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0 
      - ``ERROR_CODE``
      - RO
      - 0
-     - Bits 3:0, code of the last error report.
+     - Bits 3:0, code of the last error report, in any state.
    * - 0x120 + 0x100 L
      - ``RETRAIN_COUNT``
      - counter
@@ -548,17 +548,17 @@ Registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0 
      - ``POISON_COUNT``
      - counter
      - 0
-     - Poisoned completions sent, from the walk and for new requests.
+     - Poisoned completions sent, from the walk and for new requests, each counted when it starts toward ``meshL_rx_``.
    * - 0x128 + 0x100 L
      - ``DROP_COUNT``
      - counter
      - 0
-     - Received flits dropped for their sequence number.
+     - Received flits dropped for their sequence number, each counted at its beat 0.
    * - 0x12C + 0x100 L
      - ``STALE_COUNT``
      - counter
      - 0
-     - Received completions dropped by the outstanding table.
+     - Received completions dropped by the outstanding table, each counted when it leaves the head of the receive buffer.
    * - 0x130 + 0x100 L
      - ``PROTOCOL_COUNT``
      - counter
@@ -573,7 +573,7 @@ Interrupt events, bit 8L + n of ``IRQ_STATUS``:
    * - n
      - Event
    * - 0
-     - Link went down.
+     - Link went down, also when an initialization fails or times out.
    * - 1
      - A retrain finished and the link is up again.
    * - 2

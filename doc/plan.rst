@@ -376,7 +376,7 @@ Wide registers are gated through an ICG wrapper whose test enable is ``scan_en``
 Power
 -----
 
-Rails on M1 and M2 follow the rows. Straps on M8 and M9 carry both supplies, and via stacks join them to the rails at a pitch that the IR analysis sets. A macro grid joins the M4 supply pins of each SRAM. Signals route on M1 to M7.
+Rails on M1 and M2 follow the rows. Straps on M8 and M9 carry both supplies, and via stacks join them to the rails at a pitch that the IR analysis sets. A macro grid joins the M4 supply pins of each SRAM. Signals route on M2 to M7.
 
 The supply enters at the bumps. Each 50 x 50 um cell has a 16 um pad for each rail, and each pad feeds every M9 strap beneath it. Static drop is limited to 3% per rail (19 mV at 0.63 V) at the power of the sustained workload, with 6 mW for each 256x128 or 64x256 macro and 3 mW for each 128x64. The macros draw 16 x 6 + 2 x 3 = 102 mW. Over the macro row and its channels, about 30,700 um2, that is about 3.3 W/mm2, against about 2 W/mm2 over the whole core. The straps are therefore denser over the row, and its drop is budgeted at 2.5%.
 
