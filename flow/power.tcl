@@ -18,8 +18,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+# Centre each rail's straps on its pads, from the first VDD strap left of the first VDD pad
+set core_x [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
+set first_vdd [expr {[lindex [dict get $bump_pad_places VDD] 0] * $bump_pitch - $upright_pitch / 2}]
+set strap_offset [expr {fmod($first_vdd - $core_x, $upright_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$upright_pitch / 2 - $strap_width}] \
-    -pitch $upright_pitch -offset [expr {$upright_pitch / 4}]
+    -pitch $upright_pitch -offset $strap_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_cuts
 

@@ -4,7 +4,6 @@ set rail_width 0.018
 
 # Straps on M9 across the strip, on M8 over each SRAM, and narrow M5 straps that join the SRAM pins
 set strap_width 1.6
-set upright_pitch 10.8
 set row_pitch 5.4
 set macro_strap_width 0.12
 
@@ -18,6 +17,11 @@ set macro_strap_pitches {fakeram7_128x64 2.7}
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_pad_places {VDD {0.25 0.5} VSS {0.75 0.5}}
+
+# Pitch of the M9 straps of each rail, a fifth of the bump pitch
+# Each pad then covers two straps of its rail, half a pitch either side of its centre, so the fed straps of a rail
+# lie at most 40 um apart and no current crosses more than 20 um of thin rails to reach one.
+set upright_pitch [expr {$bump_pitch / 5}]
 
 # M8 bridges across the pin channels and the centre, at the heights of the bump rows and halfway between them
 # An SRAM's M8 straps are joined to each other only through its thin M5 straps, so a bridge at every half pitch
