@@ -3,7 +3,7 @@ Integration notes
 
 The link-loss and replay unit (``d2d_llr``) is a strip of about 5:1 with the mesh stop on its north edge, the die-to-die adapters of links 0 and 1 on its south edge, and APB and test on its west edge. These notes give what the neighbours must do and what they may assume. The signals and registers themselves are specified in the Interface specification, and the implementation in the Implementation plan.
 
-Two revisions are handed over. The base revision ``d2d_llr`` meets the base port budgets. The ECO revision ``d2d_llr_eco`` is the base layout with tighter budgets on the adapter outputs and mesh inputs, and with link 1's mesh receive bus moved 80 um west together with its port buffers. Its logic is the base's, with 83 buffers added on the wires that the move made longer (run eco-04). Both have the same outline, clock network, supply grid and every other pin. Unless a section names one revision, what it says holds for both.
+Two revisions are handed over. The base revision ``d2d_llr`` meets the base port budgets. The ECO revision ``d2d_llr_eco`` is the base layout with tighter budgets on the adapter outputs and mesh inputs, and with link 1's mesh receive bus moved 80 um west together with its port buffers. Its logic is the base's, with 254 buffers added and 2 cells resized on the wires that the move made longer (run eco-05). Both have the same outline, clock network, supply grid and every other pin. Unless a section names one revision, what it says holds for both.
 
 Mesh stop
 ---------
@@ -50,33 +50,33 @@ Clock
    * - Port registers from the mean arrival
      - within 35 ps
 
-The measured figures below are those that a neighbour sees at the port registers. They come from the sign-off runs of the two layouts (route-08 for the base, and release-02 for the ECO layout of run eco-04), with the parasitics that sign-off extracted, and from ``scripts/clock_metrics.tcl`` on the same files. The ECO changes no clock cell, clock net, clock sink or clock wire (``make eco_compare``, run eco-04), so its clock differs from the base's only by the coupling to signal wires that were routed again beside it.
+The measured figures below are those that a neighbour sees at the port registers. They come from the sign-off runs of the two layouts (route-09 for the base and eco-05 for the ECO, both in route-09's record run), with the parasitics that sign-off extracted, and from ``scripts/clock_metrics.tcl`` on the same files. The ECO changes no clock cell, clock net, clock sink or clock wire (``make eco_compare``, run eco-05), so its clock differs from the base's only by the coupling to signal wires that were routed again beside it.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Figure, ``func`` mode
-     - Base (route-08)
-     - ECO (eco-04)
+     - Base (route-09)
+     - ECO (eco-05)
    * - Insertion delay, latest and earliest sink, SS (ps)
-     - 279.2, 208.8
-     - 279.2, 208.8
+     - 266.3, 192.2
+     - 266.3, 192.2
    * - Insertion delay, latest and earliest sink, FF (ps)
-     - 194.8, 140.7
-     - 194.8, 140.7
+     - 181.0, 130.1
+     - 181.0, 130.1
    * - Mean arrival at the flops, SS and FF (ps)
-     - 265.6, 178.6
-     - 266.0, 178.8
+     - 253.8, 169.4
+     - 254.2, 169.6
    * - Skew over the flops, SS and FF (ps)
-     - 45.4, 35.5
-     - 45.4, 35.6
+     - 54.3, 36.9
+     - 54.3, 36.9
    * - Port registers, largest distance from the mean arrival, SS and FF (ps)
-     - 22.8, 15.6
-     - 23.1, 15.8
+     - 22.6, 16.2
+     - 22.9, 16.4
    * - Port registers, largest distance from the mean arrival, sign-off, SS, TT and FF (ps)
-     - 9.4, 11.0, 12.5
-     - 9.7, 10.8, 12.3
+     - 11.1, 10.7, 11.1
+     - 10.8, 10.5, 10.9
 
 The sign-off command and the own script count the port registers differently, so their figures differ. The port budgets above count from the mean arrival that sign-off computes.
 
@@ -165,27 +165,27 @@ Power and bumps
 
 The block was analysed with the supply entering at bumps over it. Each 50 x 50 um cell has a 16 um pad for each rail, and each pad feeds every M9 strap of its rail beneath it. The chip's bump map must give the block that arrangement. The M9 straps appear as supply pins in the LEF abstract, so you can check the pads against them.
 
-The figures below come from the sign-off runs (route-08 for the base, and release-02 for the ECO layout of run eco-04), on the bench's sustained workload at the typical corner with the parasitics of the routed design. The SRAMs have typical views only, and the static drop counts them at 6 mW for each 256x128 or 64x256 macro and 3 mW for each 128x64, so both power and drop are estimates.
+The figures below come from the sign-off runs (route-09 for the base and eco-05 for the ECO, both in route-09's record run), on the bench's sustained workload at the typical corner with the parasitics of the routed design. The SRAMs have typical views only, and the static drop counts them at 6 mW for each 256x128 or 64x256 macro and 3 mW for each 128x64, so both power and drop are estimates.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Figure
-     - Base (route-08)
-     - ECO (eco-04)
+     - Base (route-09)
+     - ECO (eco-05)
    * - Power of the workload, total (mW)
-     - 208.9
-     - 209.6
+     - 208.6
+     - 209.2
    * - Of that, macros (mW)
      - 159.1
      - 159.1
    * - Of that, clock network (mW)
-     - 8.2
-     - 8.3
+     - 7.8
+     - 7.9
    * - Static drop, VDD and VSS, from the pads to the cell rails
-     - 2.85%, 2.80%
-     - 2.95%, 2.79%
+     - 2.81%, 2.58%
+     - 2.81%, 2.58%
 
 The static drop of a level adds to the drops of the levels above it, from the chip's supply down to this block's pads. This block takes up to 3% of the supply on each rail for itself, which is its limit, and the figures above are what it uses. The chip's IR budget must leave that share to the block, and cover the drop above the pads out of the rest.
 
@@ -228,7 +228,7 @@ The setup and hold arcs of a model already contain the derates of the block. Its
 
 Paths from ``rst_n`` and ``apb_presetn`` are bounded in the block's constraints by ``set_max_delay -ignore_clock_latency``. A model holds them as setup checks against the clock pin, which include the insertion delay, so you must time these two inputs on the netlist and SPEF, or give them a bound of your own.
 
-The project's constraints in ``constraints/`` find the register at the mean clock arrival with the sign-off command's helper. The hand-off constraints need no helper. ``flow/handoff_sdc.tcl`` times the routed netlist with its parasitics at SS, TT and FF, asks the helper for the register of each clock whose arrival is nearest the mean at every corner, and writes that register as the reference pin of every port budget. The file is then read back alone in a new session, which must give no warning and no unconstrained endpoint. The register can differ from the one that sign-off chose from its own extraction by a few tenths of a picosecond of arrival, and the log ``build/REVISION/logs/handoff_sdc_MODE.log`` names it. Read back with the SS parasitics of the hand-off, which come from the router's extraction, the functional files give a worst setup slack of 43.2 ps in both revisions (run release-02), against 49.4 ps in sign-off's own extraction.
+The project's constraints in ``constraints/`` find the register at the mean clock arrival with the sign-off command's helper. The hand-off constraints need no helper. ``flow/handoff_sdc.tcl`` times the routed netlist with its parasitics at SS, TT and FF, asks the helper for the register of each clock whose arrival is nearest the mean at every corner, and writes that register as the reference pin of every port budget. The file is then read back alone in a new session, which must give no warning and no unconstrained endpoint. The register can differ from the one that sign-off chose from its own extraction by a few tenths of a picosecond of arrival, and the log ``build/REVISION/logs/handoff_sdc_MODE.log`` names it. Read back with the SS parasitics of the hand-off, which come from the router's extraction, the functional files give a worst setup slack of 44.6 ps for the base and 15.1 ps for the ECO (route-09's record clone), against 51.6 ps and 19.9 ps in sign-off's own extraction.
 
 In shift mode the kit's clock gate views, whose gated clock arcs carry a condition on the enables, pass no rising clock through a clock gate while ``scan_en`` is held at 1 in OpenSTA. The shift file's register is therefore chosen among the registers that no clock gate drives, and in the base it lies within 0.8 ps of the mean over every register at each corner. For the same reason its read-back checks the reading alone, and you must remove that condition from the clock gates in a copy of the kit's sequential Liberty before you time the shift mode with these views.
 

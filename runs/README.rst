@@ -266,3 +266,53 @@ Each row is one run of the flow on the full design at the specification's clock.
      - 0
      - 69,445
      - 35,436
+   * - `route-09 <route-09.rst>`_, first layout
+     - fe7f42f
+     - mended RTL to GDS, sign-off's slack and electrical checks passed, whole sign-off at c5c84d9 stopped on a static drop of 3.07%
+     - 48.3
+     - 0.0
+     - 7.4
+     - 0
+     - 0
+     - 69,865
+     - 35,436
+   * - `eco-05 <eco-05.rst>`_, first attempt
+     - fe7f42f
+     - eco-04's scripts on route-09's first layout, sign-off's electrical check failed on 4 slews of the moved bus
+     - 10.9
+     - 0.0
+     - 7.4
+     - 0
+     - 0
+     - 70,009
+     - 35,447
+   * - `eco-05 <eco-05.rst>`_, second attempt
+     - c5c84d9
+     - 15% slew room on the moved bus, slack and electrical passed, whole sign-off stopped on the base's static drop (3.24%)
+     - 10.8
+     - 0.0
+     - 7.4
+     - 0
+     - 0
+     - 70,136
+     - not kept
+   * - `route-09 <route-09.rst>`_
+     - 618cda9
+     - M9 straps centred on the bump pads, GDS, whole sign-off with ``--record`` from a clean checkout, SIGNOFF PASS
+     - 44.5
+     - 0.0
+     - 9.5
+     - 0
+     - 0
+     - 70,008
+     - 35,444
+   * - `eco-05 <eco-05.rst>`_
+     - 618cda9
+     - ECO on route-09's layout, whole sign-off with ``--record`` from a clean checkout, SIGNOFF PASS
+     - 15.7
+     - 0.0
+     - 9.5
+     - 0
+     - 0
+     - 70,262
+     - 35,463
