@@ -316,3 +316,23 @@ Each row is one run of the flow on the full design at the specification's clock.
      - 0
      - 70,262
      - 35,463
+   * - `release-04 <release-04.rst>`_, base
+     - fb6cb47
+     - route-09's layout from a clean checkout, whole sign-off with the release bars, SIGNOFF PASS
+     - 44.5
+     - 0.0
+     - 9.5
+     - 0
+     - 0
+     - 70,008
+     - 35,444
+   * - `release-04 <release-04.rst>`_, ECO
+     - fb6cb47
+     - eco-05's layout from a clean checkout, whole sign-off with the release bars against its own record, SIGNOFF PASS
+     - 15.7
+     - 0.0
+     - 9.5
+     - 0
+     - 0
+     - 70,262
+     - 35,463
