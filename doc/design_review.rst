@@ -185,6 +185,71 @@ Two faults were found in the ECO revision of release 1.0, with a failing case ea
      - Every ECO figure in the integration notes and the README is restated from run eco-04 and names it.
      - eco-04, ``doc/integration.rst`` and the README
 
+Faults of release 1.0.1
+-----------------------
+
+Two faults were found at the ports of the RTL of release 1.0.1, and the documents disagreed with the design in several places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - Link UP, the adapter delivers beat 0 of a flit and holds the rest, an error report with failed lanes in both halves takes the link down, and 20 to 70 cycles later the adapter delivers beats 1 to 3 on consecutive cycles. ``adpL_rx_ready`` stayed high for up to two cycles after the edge that took beat 3, so the next flit's beat 0 could be taken on a down link, against the Interface specification, section Receive order.
+     - medium
+     - The ready of a link that is not up counts the beat in the input register, and with one beat left is raised only from a cycle in which it is low (commit fe7f42f).
+     - ``test=rx_partial_flits`` (its third part, and the bench-wide monitor of the ready on a link that is not up), which fails on the earlier RTL
+   * - F2
+     - ``adpL_phy_done`` with ``adpL_phy_ok`` high in the first cycle of a PHY request, that is between the edge that raises ``adpL_phy_req`` and the next, completed the request, although the specification ignores such a pulse. A late answer to a timed-out request could complete the next one.
+     - medium
+     - The done is taken only if the request was high for the two cycles before the one that holds the registered pulse (commit fe7f42f).
+     - ``test=repair`` (its second and third parts, first initialization, repairs, degrades and revivals on both links), which fails on the earlier RTL
+   * - F3
+     - The Interface specification gave the fall of ``adpL_phy_req`` one edge late and the stop after a far-end request one edge early, the integration notes told the adapter to discard a transfer after a retry that cuts nothing, both put ``scan_in[15]`` and ``scan_out[15]`` on ``clk``, and the plan routed signals on M1. Thirteen rules that a neighbour needs were missing, among them when the link is ``UP`` again after a retrain and what ``RETRAIN_TIMEOUT`` counts.
+     - low
+     - Each sentence was corrected and each rule added, checked against the RTL and in a simulation of the mended RTL (commit 676564a).
+     - ``doc/interface.rst``, ``doc/integration.rst`` and ``doc/plan.rst``; the timing rules against the RTL of commit fe7f42f
+
+Review of the supply grid change
+--------------------------------
+
+The M9 straps moved to a fifth of the bump pitch, centred on the pads (commit 618cda9), changed the plan's power section, so that section was reviewed again from the requirements and the plan alone, with the pads, straps, outline and budgets worked through in numbers. Every pad wholly inside the outline feeds exactly two straps of its rail, no strap of one rail lies under a pad of the other, and the stacks grow by about 8.5% (64 straps for each rail against 59).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The last VSS pad, centred at 637.5 um, reaches 5.4 um past the east edge of the outline, and the plan named only the bump rows at 25 and 75 um. Read as pads that must lie inside the outline, the east SRAM of link 1 would have no fed VSS strap and the east pin channel no bridges, with the VSS rails east of 592.5 um fed from one side over up to 45.6 um.
+     - low
+     - The chip's bump grid runs on past the block's outline, and the drop analysis and the end-of-row check count pads that reach into it (the east SRAM's VSS reach is "crossed" by the strap at 632.5 um). The plan now says so. The integration notes already require the chip's bump map to give the block that arrangement.
+     - route-09: sign-off's drop check, 2.58% on VSS, worst point at 149.4 um in link 0
+   * - G2
+     - The plan said that the table SRAMs draw as much as the larger SRAMs. They draw 3 mW against 6 mW, from about a quarter of the area.
+     - low
+     - Corrected to half the power at about twice the density, which the half-pitch M5 straps match.
+     - ``doc/plan.rst``, section Power
+   * - G3
+     - "The straps are therefore denser over the row" no longer held on M9, whose pitch is now uniform, and the pin channels inside the 2.5% row budget have no metal beyond the bridges.
+     - low
+     - The plan now names the denser metal, the macro grids' M8 straps over the SRAMs. The row's worst point reads 2.81% in route-09, against its budget of 2.5% and the limit of 3%, which the README lists as open.
+     - route-09: 2.81% on VDD at 414.6, 60.2 um, beside link 1's elastic buffer SRAMs
+   * - G4
+     - The macro grids' M5 straps put power on M5, where the requirements route signals on M1 to M7 and put power on M8 and M9, and they take M5 tracks over the SRAMs that the plan counts for the signals crossing the macro row.
+     - low
+     - None. The SRAMs' supply pins are on M4, so their current must reach M8 through M5 to M7. Two 0.12 um straps in every 5.4 um (2.7 um over the tables) take about 5% of the M5 tracks over the larger SRAMs and 11% over the tables, and route-09 and eco-05 routed with no overflow.
+     - route-09: no overflow and no routing violation
+
 Protocol model findings
 -----------------------
 

@@ -378,11 +378,11 @@ Power
 
 Rails on M1 and M2 follow the rows. Straps on M8 and M9 carry both supplies, and via stacks join them to the rails at a pitch that the IR analysis sets. A macro grid joins the M4 supply pins of each SRAM. Signals route on M2 to M7.
 
-The supply enters at the bumps. Each 50 x 50 um cell has a 16 um pad for each rail, and each pad feeds every M9 strap beneath it. Static drop is limited to 3% per rail (19 mV at 0.63 V) at the power of the sustained workload, with 6 mW for each 256x128 or 64x256 macro and 3 mW for each 128x64. The macros draw 16 x 6 + 2 x 3 = 102 mW. Over the macro row and its channels, about 30,700 um2, that is about 3.3 W/mm2, against about 2 W/mm2 over the whole core. The straps are therefore denser over the row, and its drop is budgeted at 2.5%.
+The supply enters at the bumps. Each 50 x 50 um cell has a 16 um pad for each rail, and each pad feeds every M9 strap beneath it. The chip's bump grid runs on past the block's outline, so a pad that only reaches into the outline, at the east end and along the north edge, feeds the straps beneath it as well. Static drop is limited to 3% per rail (19 mV at 0.63 V) at the power of the sustained workload, with 6 mW for each 256x128 or 64x256 macro and 3 mW for each 128x64. The macros draw 16 x 6 + 2 x 3 = 102 mW. Over the macro row and its channels, about 30,700 um2, that is about 3.3 W/mm2, against about 2 W/mm2 over the whole core. The macro grids therefore add M8 straps over the SRAMs, at a pitch of 5.4 um for each rail against 10 um on M9, and the row's drop is budgeted at 2.5%. The pin channels have no M8 but the bridges.
 
 The M9 straps run across the strip at a pitch of 10 um for each rail, a fifth of the bump pitch, and the straps of each rail are centred on its pads, so every pad feeds two straps of its rail and the fed straps lie at most 40 um apart. Between fed straps the current runs on the M1 and M2 rails, which are 18 nm wide. At a pitch of 10.8 um a pad fed one strap or two, fed straps lay up to 54 um apart, and midway between two of them, over link 1's mesh output registers, the drop on VDD reached 3.07% (run route-09). Only two straps of a rail in five are fed. An SRAM that no fed strap of a rail crosses would draw that rail's current through the thin M2 rails of the rows beside it. The first whole run (route-04) read 24.93% on VDD and 26.46% on VSS there, and no offset of the bump grid reaches every SRAM. The grid therefore joins the SRAMs of each link on M8. The macro grid of each SRAM master places its M8 straps at the same heights as those over the retry SRAMs. Every strap continues across the 4 um gaps between pairs, which hold no rows.
 
-The bridges across the pin channels and the centre follow from the bump grid. Each net is bridged at the height of each of its bump rows (25 and 75 um), on the nearest strap within 12.5 um, where the SRAMs on both sides have one. An SRAM's M8 straps are joined to each other only through its M5 straps, which are 0.12 um wide, so in an SRAM taller than the bump pitch, current that enters far from a row runs a long way on M5. Between the retry SRAMs (84 um) the nets are therefore also bridged halfway between the rows (50 and 100 um). A shorter SRAM lies within half a pitch of a row, and a bridge halfway would only bring current onto a fed M9 strap away from its pad, where M9 is thin: in run route-06 such a bridge raised the drop on VSS to 3.74% in an elastic buffer channel. The SRAM at each end of the row is checked for a fed strap of each rail. Where one crosses it, nothing more is needed. Where one lies only over the end of the strip beyond it, every strap of that rail under a pad row is bridged out to it. Where neither exists, its pin channel takes a bridge at every strap of that rail under a pad row. On the outline of this plan, that gives the west channel its VSS bridges, because no VSS pad lies over the west end. An M8 strap blocks the stacks of the rails beneath it, so the rows under a channel bridge and 0.3 um beside it are removed. The table SRAMs draw as much as the larger SRAMs from a quarter of their area, and their M5 straps are at half the pitch.
+The bridges across the pin channels and the centre follow from the bump grid. Each net is bridged at the height of each of its bump rows (25 and 75 um), on the nearest strap within 12.5 um, where the SRAMs on both sides have one. An SRAM's M8 straps are joined to each other only through its M5 straps, which are 0.12 um wide, so in an SRAM taller than the bump pitch, current that enters far from a row runs a long way on M5. Between the retry SRAMs (84 um) the nets are therefore also bridged halfway between the rows (50 and 100 um). A shorter SRAM lies within half a pitch of a row, and a bridge halfway would only bring current onto a fed M9 strap away from its pad, where M9 is thin: in run route-06 such a bridge raised the drop on VSS to 3.74% in an elastic buffer channel. The SRAM at each end of the row is checked for a fed strap of each rail. Where one crosses it, nothing more is needed. Where one lies only over the end of the strip beyond it, every strap of that rail under a pad row is bridged out to it. Where neither exists, its pin channel takes a bridge at every strap of that rail under a pad row. On the outline of this plan, that gives the west channel its VSS bridges, because no VSS pad lies over the west end. An M8 strap blocks the stacks of the rails beneath it, so the rows under a channel bridge and 0.3 um beside it are removed. The table SRAMs draw half as much as the larger SRAMs from about a quarter of their area, so twice the current density, and their M5 straps are at half the pitch.
 
 In a hierarchy the IR-drop limit is shared between the levels, because their drops add. This block is one level and takes the whole 3% per rail, counted from the bump pads down to the cell rails. Any drop above the pads belongs to the chip's budget, which must allow for this 3% on top.
 
