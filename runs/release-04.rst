@@ -1,5 +1,5 @@
 release-04: release 1.1, with the mended receive ready and PHY done logic
-========================================================================
+=========================================================================
 
 Release 1.0.1 kept ``adpL_rx_ready`` high for up to two cycles after a started flit ended on a link that was not up, and took a ``adpL_phy_done`` pulse in the first cycle of a PHY request. Commit fe7f42f mends both, and route-09 and eco-05 rebuilt and signed off both revisions with it. This run repeats the release command at commit fb6cb47, which holds their record, so that the release compares both revisions with the records of their own layouts.
 
