@@ -183,11 +183,11 @@ The figures below come from the sign-off runs (route-09 for the base and eco-05 
    * - Of that, clock network (mW)
      - 7.8
      - 7.9
-   * - Static drop, VDD and VSS, from the pads to the cell rails
+   * - Static drop, VDD and VSS, from the pads to the cell rails, as shares of 0.70 V
      - 2.81%, 2.58%
      - 2.81%, 2.58%
 
-The static drop of a level adds to the drops of the levels above it, from the chip's supply down to this block's pads. This block takes up to 3% of the supply on each rail for itself, which is its limit, and the figures above are what it uses. The chip's IR budget must leave that share to the block, and cover the drop above the pads out of the rest.
+The static drop of a level adds to the drops of the levels above it, from the chip's supply down to this block's pads. This block takes up to 3% of the 0.70 V supply (21 mV) on each rail for itself, which is its limit, and the figures above are what it uses. The chip's IR budget must leave that share to the block, and cover the drop above the pads out of the rest.
 
 Scan and test
 -------------

@@ -378,7 +378,7 @@ Power
 
 Rails on M1 and M2 follow the rows. Straps on M8 and M9 carry both supplies, and via stacks join them to the rails at a pitch that the IR analysis sets. A macro grid joins the M4 supply pins of each SRAM. Signals route on M2 to M7.
 
-The supply enters at the bumps. Each 50 x 50 um cell has a 16 um pad for each rail, and each pad feeds every M9 strap beneath it. The chip's bump grid runs on past the block's outline, so a pad that only reaches into the outline, at the east end and along the north edge, feeds the straps beneath it as well. Static drop is limited to 3% per rail (19 mV at 0.63 V) at the power of the sustained workload, with 6 mW for each 256x128 or 64x256 macro and 3 mW for each 128x64. The macros draw 16 x 6 + 2 x 3 = 102 mW. Over the macro row and its channels, about 30,700 um2, that is about 3.3 W/mm2, against about 2 W/mm2 over the whole core. The macro grids therefore add M8 straps over the SRAMs, at a pitch of 5.4 um for each rail against 10 um on M9, and the row's drop is budgeted at 2.5%. The pin channels have no M8 but the bridges.
+The supply enters at the bumps. Each 50 x 50 um cell has a 16 um pad for each rail, and each pad feeds every M9 strap beneath it. The chip's bump grid runs on past the block's outline, so a pad that only reaches into the outline, at the east end and along the north edge, feeds the straps beneath it as well. Static drop is limited to 3% per rail (21 mV, 3% of the 0.70 V supply of the typical corner, at which the drop is analysed) at the power of the sustained workload, with 6 mW for each 256x128 or 64x256 macro and 3 mW for each 128x64. The macros draw 16 x 6 + 2 x 3 = 102 mW. Over the macro row and its channels, about 30,700 um2, that is about 3.3 W/mm2, against about 2 W/mm2 over the whole core. The macro grids therefore add M8 straps over the SRAMs, at a pitch of 5.4 um for each rail against 10 um on M9, and the row's drop is budgeted at 2.5%. The pin channels have no M8 but the bridges.
 
 The M9 straps run across the strip at a pitch of 10 um for each rail, a fifth of the bump pitch, and the straps of each rail are centred on its pads, so every pad feeds two straps of its rail and the fed straps lie at most 40 um apart. Between fed straps the current runs on the M1 and M2 rails, which are 18 nm wide. At a pitch of 10.8 um a pad fed one strap or two, fed straps lay up to 54 um apart, and midway between two of them, over link 1's mesh output registers, the drop on VDD reached 3.07% (run route-09). Only two straps of a rail in five are fed. An SRAM that no fed strap of a rail crosses would draw that rail's current through the thin M2 rails of the rows beside it. The first whole run (route-04) read 24.93% on VDD and 26.46% on VSS there, and no offset of the bump grid reaches every SRAM. The grid therefore joins the SRAMs of each link on M8. The macro grid of each SRAM master places its M8 straps at the same heights as those over the retry SRAMs. Every strap continues across the 4 um gaps between pairs, which hold no rows.
 
